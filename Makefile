@@ -26,6 +26,8 @@ STAMPS := $(WORK)/stamps/$(VARIANT)
 # flops stay barred through placement: resizing them inside timing-driven
 # global placement made it take 691 s instead of 243 s.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# From the clock tree on, scan flops and clock gates may be resized.
+DONT_USE_LATE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 # The behavioural clock gate is replaced by flow/rayl_clock_gate.sv.
 RTL_FILES ?= rtl/rayl_pkg.sv \
@@ -47,6 +49,12 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/config.mk 
   flow/floorplan.mk $(OUTLINE) flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
   flow/place.mk flow/route.mk flow/scan_stitch.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.mk \
+  flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(FLOW_SDC)
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/route.mk
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final.mk \
+  flow/final_pre.tcl
 
 # $(call stage,NAME,ORFS steps,output,inputs,dont-use cells)
 define stage
@@ -62,7 +70,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place ci-place report-place cells outline ir image clean-flow
+.PHONY: synth floorplan place cts grt route final gds ci-place report-place cells outline ir image clean-flow
 
 synth:
 	$(call stage,synth,do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb,$(SYNTH_INPUTS),$(DONT_USE))
@@ -72,6 +80,38 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,do-place,$(RESULTS)/3_place.odb,$(PLACE_INPUTS),$(DONT_USE))
+
+cts: place
+	$(call stage,cts,do-cts,$(RESULTS)/4_cts.odb,$(CTS_INPUTS),$(DONT_USE_LATE))
+
+grt: cts
+	$(call stage,grt,do-5_1_grt,$(RESULTS)/5_1_grt.odb,$(GRT_INPUTS),$(DONT_USE_LATE))
+
+route: grt
+	$(call stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,$(ROUTE_INPUTS),$(DONT_USE_LATE))
+
+final: route
+	$(call stage,final,do-finish,$(RESULTS)/6_final.odb,$(FINAL_INPUTS),$(DONT_USE_LATE))
+
+gds: final
+	$(call stage,gds,do-gds,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.def $(RESULTS)/6_final.odb flow/final.mk,$(DONT_USE_LATE))
+
+# Own reports on a database (STAGE, default 6_final), run after the stage
+# that writes it
+.PHONY: stage-slack vt-util clock-report
+stage-slack:
+	$(FLOW_ENV) $(OPENROAD) scripts/stage_slack.tcl 2>&1 | tee $(REPORTS)/rayl_stage_slack.rpt
+
+vt-util:
+	$(FLOW_ENV) $(OPENROAD) scripts/vt_util.tcl 2>&1 | tee $(REPORTS)/rayl_vt_util.rpt
+
+clock-report:
+	status=0; \
+	for corner in slow fast; do \
+	  $(FLOW_ENV) CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 | \
+	    tee $(REPORTS)/rayl_clock_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
 
 # CI: global placement only, then the flow's own checks on that database
 ci-place: floorplan

@@ -487,9 +487,24 @@ Clock structure and test
 
 ``core_clk`` enters at the south centre. The macros' clock pins hang on the
 register tree, not on a separate macro tree, and ``cfg_clk`` gets its own tree
-balanced to the same insertion delay. Every clock gate is an ``ICGx2`` cell
+balanced to the same insertion delay. Each macro gets its own clock buffer at
+its pins, fed from an early point of the free ``core_clk`` tree through delay
+buffers, so that its clock arrives about 40 ps ahead of the registers' mean.
+The SRAM views ask for 50 ps of hold on every input, and the early clock
+keeps that from costing a buffer chain on each of the 1,080 macro inputs.
+``cfg_clk`` reaches the same mean through a chain of ``BUFx4`` cells at its
+port.
+
+The trees are held to three limits at both corners, which
+``scripts/clock_report.tcl`` measures. The two clocks' mean register insertion
+delays lie within 20 ps of each other, the registers of each clock lie within
+a 100 ps spread, and every macro clock pin lies between 80 ps early and 10 ps
+late against the ``core_clk`` registers' mean. Every clock gate is an ``ICGx2`` cell
 behind ``rayl_clock_gate`` with its test enable on ``scan_en``. After
 synthesis every flop is swapped for its ``SDFH`` twin and stitched by location
 into eight chains: seven serpentine stripes over the ``core_clk`` registers and
-one over the ``cfg_clk`` registers. A reset synchronizer's first stage is
+one over the ``cfg_clk`` registers. Once the tree is built, each chain is
+reordered so that the registers of one leaf clock net follow each other in
+falling order of clock arrival, which keeps the shift paths' hold without
+buffers inside a leaf group. A reset synchronizer's first stage is
 placed right before its second stage in its chain, so no chain ends on it.

@@ -25,4 +25,6 @@ export SDC_FILE = $(FLOW_SDC)
 include $(RAYL_FLOW)/synth.mk
 include $(RAYL_FLOW)/floorplan.mk
 include $(RAYL_FLOW)/place.mk
+include $(RAYL_FLOW)/cts.mk
 include $(RAYL_FLOW)/route.mk
+include $(RAYL_FLOW)/final.mk

@@ -7,3 +7,8 @@ place_scan_sizing (not kept),place,-78.6,-2445.4,-13.7,0.54%,,10803
 place_final,place,-71.0,-2286.8,-13.9,0.56%,,10807
 synth_abc_area_3,synth,,,,,,9736
 place_abc_mapper,place,-16.6,-307.0,-14.5,,,10446
+cts_nearest_leaf,cts,-9.8,-43.2,11.4,,,
+cts_tap_by_timing,cts,-9.9,-42.2,11.6,,,
+cts_macro_delay_chain,cts,-8.0,-13.0,-13.1,,,
+grt_first,grt,-3.6,-36.1,6.4,0,,11671
+cts_scan_reorder,cts,-8.0,-13.1,-18.3,,,

@@ -1,6 +1,7 @@
-# Layout picture of the placed block: macros, cells by unit, pins
+# Layout picture of the block: macros, cells by unit, pins
 
-read_db $::env(RESULTS)/3_place.odb
+set stage [expr { [info exists ::env(STAGE)] ? $::env(STAGE) : "3_place" }]
+read_db $::env(RESULTS)/$stage.odb
 
 set view [open $::env(REPORTS)/save_image_view.tcl w]
 puts $view {

@@ -1,0 +1,94 @@
+Clock trees
+===========
+
+These runs build the clock trees on the placed database of the run record
+"Placement with ABC's mapper script" (commit ``99a720b``) with ``make cts``,
+and repair setup and hold after the SDC is read again on the built tree. The
+figures come from the flow's log (flow SDC, ``scan_en`` free, slow corner for
+setup and fast for hold, placement parasitics) and from
+``scripts/clock_report.tcl`` (``rayl_func.sdc``, one corner a session).
+
+First tree
+----------
+
+The stock tree builder splits ``core_clk`` in two. The 196 clock gates go on
+one tree and the 1,609 registers on the free clock on another::
+
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 196 sinks.
+    [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 1609 sinks.
+
+We hung each macro's clock pins on a buffer fed like the nearest leaf
+buffer of the free tree. Those leaves are sparse, so four macros were fed from
+one leaf 95 to 100 um away. The clock report read them 50 to 269 ps after the
+registers' mean at SS, and the free registers behind that leaf at up to
+585 ps, which gave 243 ps of register skew. Repair then inserted 11,248 hold
+buffers, most of them on the SRAM inputs (worst -117 ps before repair).
+
+cfg_clk balancing worked as planned in every run: its tree alone reached
+107 ps against 348 ps, one ``BUFx4`` stage added 24.2 ps, and ten stages
+brought it to 351.0 ps (the hook's measure, the signoff SDC helper's mean).
+
+Macro clocks from the tree by timing
+------------------------------------
+
+The second run fed each macro buffer from the tree buffer whose arrival came
+nearest the registers' mean, and added level balancing to the tree builder.
+Level balancing changed nothing that we could measure (skew 109 against
+103 ps). The macros still came 43 to 71 ps late, because a 40 to 100 um
+clock wire into a 25 fF pin costs far more than the estimate of 0.1 ps per um
+that chose the tap. Hold buffers fell to 5,806.
+
+The third run taps the nearest tree buffer that is at least 100 ps early and
+adds delay buffers in front of the macro buffer, measured after each round,
+until the macro clock lies within 12 ps of a target 40 ps ahead of the
+registers' mean. Arriving early spares the 50 ps input hold of the SRAMs a
+buffer chain on each of their 1,080 inputs, and the write paths into them
+are short. The hook read the macros at 323 to 357 ps against a target of
+332 ps. The clock report on the repaired database::
+
+    slow core_clk all registers 10042: insertion min 349.7 mean 395.7 max 452.8 ps, skew 103.1 ps
+    slow cfg_clk mean minus core_clk mean: -10.2 ps
+    slow macro u_bank3.g_32x46.u_macro/wclk: insertion 317.7 ps, -78.1 ps from the register mean
+    slow macro u_beam.g_64x64.u_macro/wclk: insertion 389.8 ps, -5.9 ps from the register mean
+    fast core_clk all registers 10042: insertion min 216.7 mean 251.4 max 292.8 ps, skew 76.1 ps
+    fast cfg_clk mean minus core_clk mean: -15.8 ps
+
+The hold repair of this run left -13.1 ps (RSZ-0064) on scan shift paths
+such as ``u_traversal.box_trav_word[45]`` into ``u_range_scorer.range_stage3[2]``
+through three hold buffers, and the database holds 8,279 hold buffers. The
+worst hold path shows why: chain neighbours sit on different gated branches,
+and the capture clock comes 57 ps after the launch clock at FF::
+
+    215.0 ^ u_traversal.box_trav_word[45]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    272.6 ^ u_range_scorer.range_stage3[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -3.4   slack (VIOLATED)
+
+So most hold buffers serve the scan chains, which were stitched by location
+before the tree existed. ``flow/scan_reorder.tcl`` now reorders each chain on
+the built tree: registers of one leaf net stay together, in falling order of
+clock arrival, and the leaf groups keep the serpentine order.
+
+=====================================  ==========  ==========  ==========
+figure (flow log, SS setup, FF hold)   run 1       run 2       run 3
+=====================================  ==========  ==========  ==========
+worst setup slack after repair         -9.8 ps     -9.9 ps     -8.0 ps
+worst hold slack after repair          +11.4 ps    +11.6 ps    -13.1 ps
+hold buffers                           11,248      5,806       8,279
+core_clk register skew at SS           243.1 ps    109.0 ps    103.1 ps
+macro clocks against register mean     +50..+269   +43..+71    -78..-6
+=====================================  ==========  ==========  ==========
+
+The worst setup paths after repair all end on clock-gate and scan-enable pins
+(``u_traversal.u_ctx2_gate.u_icg/SE``), which ``scan_en`` drives from the port
+with its 550 ps budget, and which the sign-off modes hold constant.
+
+The clock report failed on runs 2 and 3, on the macros (run 2, every macro
+late) and on the register skew over 100 ps (run 3). That is a design miss
+and stays open. Its limits on the macro window were set from the design
+intent after run 3 (80 ps early to 10 ps late).
+
+Not done
+--------
+
+The tree with the reordered chains had not finished when this record was
+written. No run has been routed in detail yet.
