@@ -113,6 +113,18 @@ clock-report:
 	done; \
 	exit $$status
 
+# Scan shift through every chain of a database (SCAN_DB, default 6_final),
+# and the four-state reset check on the RTL and the synthesized netlist
+.PHONY: scan-shift xstate xstate-synth
+scan-shift:
+	THREADS=4 scripts/scan_shift/scan_shift.sh $(or $(SCAN_DB),$(RESULTS)/6_final.odb)
+
+xstate:
+	scripts/xstate/xstate.sh rtl
+
+xstate-synth: synth
+	XSTATE_WORK=$(CURDIR)/build/scan/xstate_synth scripts/xstate/xstate.sh $(RESULTS)/1_synth.odb
+
 # CI: global placement only, then the flow's own checks on that database
 ci-place: floorplan
 	$(call stage,global-place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS),$(DONT_USE))
