@@ -487,11 +487,13 @@ Clock structure and test
 
 ``core_clk`` enters at the south centre. The macros' clock pins hang on the
 register tree, not on a separate macro tree, and ``cfg_clk`` gets its own tree
-balanced to the same insertion delay. Each macro gets its own clock buffer at
-its pins, fed from an early point of the free ``core_clk`` tree through delay
-buffers, so that its clock arrives about 40 ps ahead of the registers' mean.
-The SRAM views ask for 50 ps of hold on every input, and the early clock
-keeps that from costing a buffer chain on each of the 1,080 macro inputs.
+balanced to the same insertion delay. Every macro clock pin gets a buffer at
+the macro. The register files' read and write clocks stay behind their clock
+gates, so their buffers are fed by the gates. The three SRAMs run on the free
+clock, and their buffers are fed from an early point of the ``core_clk`` tree
+through delay buffers, so that their clock arrives about 40 ps ahead of the
+registers' mean. The SRAM views ask for 50 ps of hold on every input, and the
+early clock keeps that from costing a buffer chain on each input.
 ``cfg_clk`` reaches the same mean through a chain of ``BUFx4`` cells at its
 port.
 

@@ -121,13 +121,17 @@ puts "cts_post: [llength $taps] buffers on the ungated core_clk tree"
 set macro_target [expr { $target - 40.0 }]
 set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-set by_macro {}
+# Pins are grouped by the net they came off. A pin behind a clock gate (the
+# register files' read and write gates) goes back behind its gate, through its
+# own buffer, and only the free pins take a tap on the tree.
+set by_group {}
 foreach entry $::rayl_macro_clock_pins {
   lassign $entry inst_name pin net_name
-  dict lappend by_macro $inst_name $pin
+  dict lappend by_group [list $inst_name $net_name] $pin
 }
 set feeds {}
-dict for {inst_name pins} $by_macro {
+dict for {group pins} $by_group {
+  lassign $group inst_name net_name
   set macro [$block findInst $inst_name]
   set ys {}
   set xs {}
@@ -144,36 +148,53 @@ dict for {inst_name pins} $by_macro {
   } else {
     set bx [expr { [$mbox xMax] + 1500 }]
   }
-  set best ""
-  foreach tap $taps {
-    lassign $tap inst arrival tx ty
-    if { $arrival > $macro_target - 100.0 } {
-      continue
-    }
-    set distance [expr { abs($tx - $bx) + abs($ty - $py) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
-      set best_arrival $arrival
+
+  set source_net ""
+  set original [$block findNet $net_name]
+  if { $original != "NULL" && [$original getFirstOutput] != "NULL" } {
+    set driver [[$original getFirstOutput] getInst]
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      set source_net $original
+      set source_name "[$driver getName] (clock gate)"
+      set best_arrival [get_property [get_pins [$driver getName]/GCLK] arrival_max_rise]
+      set best_distance 0
     }
   }
-  if { $best eq "" } {
-    error "cts_post: no tree buffer arrives 100 ps before $inst_name's target"
+  if { $source_net eq "" } {
+    set best ""
+    foreach tap $taps {
+      lassign $tap inst arrival tx ty
+      if { $arrival > $macro_target - 100.0 } {
+        continue
+      }
+      set distance [expr { abs($tx - $bx) + abs($ty - $py) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $inst
+        set best_distance $distance
+        set best_arrival $arrival
+      }
+    }
+    if { $best eq "" } {
+      error "cts_post: no tree buffer arrives 100 ps before $inst_name's target"
+    }
+    set source_net [[$best findITerm Y] getNet]
+    set source_name [$best getName]
   }
-  set name "rayl_macro_clkbuf_[string map {. _} $inst_name]"
+
+  set name "rayl_macro_clkbuf_[string map {. _} $inst_name]_[join $pins _]"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     [$macro findITerm $pin] connect $net
   }
   $buffer setLocation $bx $py
   $buffer setPlacementStatus PLACED
-  dict set feeds $inst_name [list $buffer [lindex $pins 0] $bx $py 0]
-  puts [format "cts_post: %s (%s) on %s, fed from %s (arrival %.1f ps, %.1f um away)" \
-    $inst_name [join $pins ,] $name [$best getName] $best_arrival [ord::dbu_to_microns $best_distance]]
+  dict set feeds $group [list $buffer [lindex $pins 0] $bx $py 0]
+  puts [format "cts_post: %s (%s, from %s) on %s, fed from %s (arrival %.1f ps, %.1f um away)" \
+    $inst_name [join $pins ,] $net_name $name $source_name $best_arrival [ord::dbu_to_microns $best_distance]]
 }
 
 # Delay buffers go in front of each macro's buffer, one per round for every
@@ -182,7 +203,8 @@ for { set round 0 } { $round < 12 } { incr round } {
   global_connect
   estimate_parasitics -placement
   set added 0
-  dict for {inst_name feed} $feeds {
+  dict for {group feed} $feeds {
+    set inst_name [lindex $group 0]
     lassign $feed buffer pin bx py chain
     set arrival [get_property [get_pins $inst_name/$pin] arrival_max_rise]
     if { $macro_target - $arrival <= 12.0 } {
@@ -190,7 +212,7 @@ for { set round 0 } { $round < 12 } { incr round } {
     }
     set input [$buffer findITerm A]
     set source [$input getNet]
-    set name "rayl_macro_clkdly_[string map {. _} $inst_name]_$chain"
+    set name "rayl_macro_clkdly_[string map {. _} $inst_name]_${pin}_$chain"
     set delay [odb::dbInst_create $block $delay_master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
@@ -202,18 +224,19 @@ for { set round 0 } { $round < 12 } { incr round } {
     set away [expr { 2 * $bx > [$macro_box xMin] + [$macro_box xMax] ? 1 : -1 }]
     $delay setLocation [expr { $bx + $away * 600 * ($chain + 1) }] $py
     $delay setPlacementStatus PLACED
-    dict set feeds $inst_name [list $buffer $pin $bx $py [expr { $chain + 1 }]]
+    dict set feeds $group [list $buffer $pin $bx $py [expr { $chain + 1 }]]
     incr added
   }
   if { $added == 0 } {
     break
   }
 }
-dict for {inst_name feed} $feeds {
+dict for {group feed} $feeds {
+  set inst_name [lindex $group 0]
   lassign $feed buffer pin bx py chain
   set arrival [get_property [get_pins $inst_name/$pin] arrival_max_rise]
-  puts [format "cts_post: %s clock at %.1f ps after %d delay buffers (target %.1f ps)" \
-    $inst_name $arrival $chain $macro_target]
+  puts [format "cts_post: %s/%s clock at %.1f ps after %d delay buffers (target %.1f ps)" \
+    $inst_name $pin $arrival $chain $macro_target]
 }
 global_connect
 

@@ -26,7 +26,7 @@ buffers, most of them on the SRAM inputs (worst -117 ps before repair).
 
 cfg_clk balancing worked as planned in every run: its tree alone reached
 107 ps against 348 ps, one ``BUFx4`` stage added 24.2 ps, and ten stages
-brought it to 351.0 ps (the hook's measure, the signoff SDC helper's mean).
+brought it to 351.0 ps (the hook's measure, the mean from the sign-off tool's SDC procedures).
 
 Macro clocks from the tree by timing
 ------------------------------------

@@ -5,7 +5,7 @@ First global route
 (macro clocks through delay buffers, chains still in stitch order). The
 stage routes globally on M2 to M7, repairs design and timing on the routed
 parasitics, then looks for antenna violations. It took 17 min 48 s at 8
-threads, while another tree run shared the machine.
+threads, while another tree run used the machine.
 
 The router found room everywhere, with M2 and M3 under half full::
 
