@@ -87,8 +87,62 @@ late) and on the register skew over 100 ps (run 3). That is a design miss
 and stays open. Its limits on the macro window were set from the design
 intent after run 3 (80 ps early to 10 ps late).
 
+Chains reordered on the tree
+----------------------------
+
+With ``flow/scan_reorder.tcl`` each chain was walked in full (1,434 or 1,435
+registers in 164 to 227 leaf groups, and 100 in 8 on ``cfg_clk``) and 9,926
+registers moved. Hold endpoints before repair fell from 5,682 to 2,277 and
+hold buffers from 8,279 to 3,709. Repair still stopped at -18.8 ps on a few
+shift paths that cross from a free branch to a gated one (RSZ-0064), which
+global route repairs again.
+
+Register files behind their gates
+---------------------------------
+
+The netlist trace of the scan shift check then showed that every run so far
+had left the register files' 14 read and write clock gates driving nothing:
+the hook had put both clock pins of a register file on one buffer fed from
+the free tree. The hook now groups the pins by the net they came off, so each
+gated pin goes back behind its gate through a buffer of its own, and only the
+three SRAMs tap the free tree. The gates' outputs arrive at 255 to 344 ps in
+the hook, so most of them need no delay buffer, and two write clocks land
+late. The clock report on this run (run 6)::
+
+    slow core_clk all registers 10042: insertion min 349.2 mean 394.4 max 449.2 ps, skew 99.9 ps
+    slow cfg_clk mean minus core_clk mean: -8.9 ps
+    slow macro u_bank0.g_32x46.u_macro/wclk: insertion 407.5 ps, +13.1 ps from the register mean
+    slow macro u_bank4.g_32x46.u_macro/wclk: insertion 405.7 ps, +11.3 ps from the register mean
+    clock_report: FAIL
+    fast core_clk all registers 10042: insertion min 216.6 mean 250.9 max 290.8 ps, skew 74.3 ps
+    fast cfg_clk mean minus core_clk mean: -15.3 ps
+    clock_report: PASS
+
+The two late write clocks are a miss against the specification's window
+(10 ps late at most). A gate whose output is late needs its clock input fed
+earlier, which the hook does not do yet.
+
+=====================================  ==========  ==========  ==========
+figure                                 run 3       run 5       run 6
+=====================================  ==========  ==========  ==========
+chains                                 stitch      reordered   reordered
+register files' clocks                 free        free        gated
+hold endpoints before repair (FF)      5,682       2,277       2,378
+hold buffers in the database           8,279       3,709       4,176
+worst setup slack after repair (SS)    -8.0 ps     -8.0 ps     -5.4 ps
+worst hold slack after repair (FF)     -13.1 ps    -18.8 ps    +11.0 ps
+core_clk register skew at SS           103.1 ps    103.1 ps    99.9 ps
+standard cells (``vt_util``)           --          --          81,758
+=====================================  ==========  ==========  ==========
+
+The repair log's own count of hold buffers ("Inserted 1254 hold buffers" in
+run 6, 40 in run 3) falls short of the buffers in the database, so the
+table counts instances named ``hold*``. Run 6 also measured 6.6% SLVT and
+58.0% utilization (``scripts/vt_util.tcl``), and the scan shift check passed
+all eight chains on it (10,142 flops, 107 s).
+
 Not done
 --------
 
-The tree with the reordered chains had not finished when this record was
-written. No run has been routed in detail yet.
+No tree has been routed in detail yet. The cause of the remaining skew among
+the 196 gated branches was not studied.

@@ -12,3 +12,4 @@ cts_tap_by_timing,cts,-9.9,-42.2,11.6,,,
 cts_macro_delay_chain,cts,-8.0,-13.0,-13.1,,,
 grt_first,grt,-3.6,-36.1,6.4,0,,11671
 cts_scan_reorder,cts,-8.0,-13.1,-18.3,,,
+cts_gated_register_files,cts,-5.4,-10.2,11.0,,,11202
