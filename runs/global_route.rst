@@ -48,9 +48,35 @@ Per-stage slack of the testers on this database, from
 not extracted): the box tester's worst stage is stage 1 at +69.5 ps, and the
 triangle tester's is stage 12 (the reciprocal's output) at +106.4 ps.
 
+Global route of clock-tree run 6
+--------------------------------
+
+The same stage on clock-tree run 6 (chains reordered, register files behind
+their gates) took 12 min 39 s. Congestion is almost the same (M2 38.7%, M3
+41.8%, total 21.7%, no overflow) and no antenna violation was found. Hold
+repair found 335 endpoints and finished at +12.0 ps with 7 buffers. Setup
+repair ended at -15.5 ps on ``u_map_load.node_wdata[104]``'s scan-enable pin,
+and the metrics read -17.9 ps with 173 failing endpoints, all of them fed by
+``scan_en``, which the flow SDC leaves free and sign-off holds. The register
+paths were not listed one by one, so their own worst slack after this route is
+not known.
+
+==========================================  ==============  ==============
+figure (flow metrics, flow SDC)             on run 3        on run 6
+==========================================  ==============  ==============
+worst setup slack at SS                     -3.6 ps         -17.9 ps
+total negative slack                        -36.1 ps        -1,053.6 ps
+setup endpoints failing                     21              173
+worst hold slack at FF                      +6.4 ps         +6.1 ps
+routing overflow                            0               0
+standard cells (taps included)              90,023          85,440
+utilization                                 59.7%           58.5%
+wire length                                 535,870 um      548,651 um
+==========================================  ==============  ==============
+
 Not done
 --------
 
-Detailed routing was not started, because the tree run with the reordered
-scan chains was still to decide the database to route. The slew and the 21
+Detailed routing was not started in this session. The setup paths on
+``scan_en`` were not separated from register paths in these figures. The slew and the 21
 setup endpoints were not examined one by one.
