@@ -96,6 +96,23 @@ final: route
 gds: final
 	$(call stage,gds,do-gds,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.def $(RESULTS)/6_final.odb flow/final.mk,$(DONT_USE_LATE))
 
+# Sign-off: the whole flow to GDS, the machine's signoff command on it, then
+# the project's own checks on the final database. Every part runs, and the
+# target fails if any of them fails.
+SIGNOFF_OUT ?= build/signoff/rayl
+SIGNOFF_ARGS ?=
+OWN_CHECKS := clock-report stage-slack vt-util scan-shift xstate xstate-synth
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run signoff/rayl.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || \
+	  { echo "make signoff: signoff run failed"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SPEF=$(RESULTS)/6_final.spef || \
+	    { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # Own reports on a database (STAGE, default 6_final), run after the stage
 # that writes it
 .PHONY: stage-slack vt-util clock-report
