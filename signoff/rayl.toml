@@ -1,6 +1,9 @@
 include = ["signoff/rayl.limits.toml", "signoff/rayl.power.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
+# The flat block has about 85,000 cells after routing, above the sizes that
+# the tools' default time-outs are set for.
+patience = 2
 
 [files]
 synth = "build/orfs/results/asap7/rayl/base/1_2_yosys.v"
