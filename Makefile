@@ -70,7 +70,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final gds ci-place report-place cells outline ir image clean-flow
+.PHONY: synth floorplan place cts grt route final gds ci-place report-place cells outline ir image image-routed clean-flow
 
 synth:
 	$(call stage,synth,do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb,$(SYNTH_INPUTS),$(DONT_USE))
@@ -162,6 +162,10 @@ ir: place
 
 image: place
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen IMAGE=$(CURDIR)/runs/placed.png \
+	  $(OPENROAD) flow/scripts/save_image.tcl
+
+image-routed: final
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen IMAGE=$(CURDIR)/runs/routed.png STAGE=6_final ROUTED=1 \
 	  $(OPENROAD) flow/scripts/save_image.tcl
 
 clean-flow:

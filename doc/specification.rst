@@ -510,3 +510,15 @@ reordered so that the registers of one leaf clock net follow each other in
 falling order of clock arrival, which keeps the shift paths' hold without
 buffers inside a leaf group. A reset synchronizer's first stage is
 placed right before its second stage in its chain, so no chain ends on it.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``6d00af8``: ``rtl/`` has not changed since
+then, and the full-size block was synthesized, placed, given its clock trees
+and routed from it. No result of the flow or of sign-off so far called for an
+RTL change. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message, and CI checks
+line and branch coverage (``signoff run --only coverage``) on every change.
+The outline stays as the Floorplan section gives it: a die 166.32 um square
+(27,662 um2) around a core 162.0 um square (26,244 um2).

@@ -107,20 +107,23 @@ the free tree. The hook now groups the pins by the net they came off, so each
 gated pin goes back behind its gate through a buffer of its own, and only the
 three SRAMs tap the free tree. The gates' outputs arrive at 255 to 344 ps in
 the hook, so most of them need no delay buffer, and two write clocks land
-late. The clock report on this run (run 6)::
+late. The clock report on this run (run 6), its lines for the late pins::
 
     slow core_clk all registers 10042: insertion min 349.2 mean 394.4 max 449.2 ps, skew 99.9 ps
     slow cfg_clk mean minus core_clk mean: -8.9 ps
     slow macro u_bank0.g_32x46.u_macro/wclk: insertion 407.5 ps, +13.1 ps from the register mean
+    slow macro u_bank0.g_32x46.u_macro/rclk: insertion 408.1 ps, +13.7 ps from the register mean
     slow macro u_bank4.g_32x46.u_macro/wclk: insertion 405.7 ps, +11.3 ps from the register mean
     clock_report: FAIL
     fast core_clk all registers 10042: insertion min 216.6 mean 250.9 max 290.8 ps, skew 74.3 ps
     fast cfg_clk mean minus core_clk mean: -15.3 ps
     clock_report: PASS
 
-The two late write clocks are a miss against the specification's window
-(10 ps late at most). A gate whose output is late needs its clock input fed
-earlier, which the hook does not do yet.
+Three pins are a miss against the specification's window (10 ps late at
+most): both clocks of ``u_bank0`` and the write clock of ``u_bank4``. An
+earlier version of this record named the two write clocks only; the read
+clock of ``u_bank0`` is in the same report. A gate whose output is late needs
+its clock input fed earlier, which the hook does not do yet.
 
 =====================================  ==========  ==========  ==========
 figure                                 run 3       run 5       run 6
@@ -140,6 +143,42 @@ run 6, 40 in run 3) falls short of the buffers in the database, so the
 table counts instances named ``hold*``. Run 6 also measured 6.6% SLVT and
 58.0% utilization (``scripts/vt_util.tcl``), and the scan shift check passed
 all eight chains on it (10,142 flops, 107 s).
+
+Clock gates fed from an early tap (run 7, not adopted)
+------------------------------------------------------
+
+Trial on the placed database of run 6, in a flow variant of its own, with a
+change to ``flow/cts_post.tcl`` that is not on the main line: each register
+file's clock gate leaves its leaf for a BUFx4 of its own, fed from the
+nearest tree buffer at least 100 ps before a target 20 ps ahead of the
+registers' mean, and the delay chain then sets the gate's arrival as it does
+for the SRAMs. The hook's lines for the two late gates::
+
+    cts_post: clock gate u_bank0.u_write_gate.u_icg fed through rayl_macro_gatefeed_u_bank0_u_write_gate_u_icg from delaybuf_24_core_clk (arrival 182.7 ps, 12.0 um away)
+    cts_post: clock gate u_bank4.u_write_gate.u_icg fed through rayl_macro_gatefeed_u_bank4_u_write_gate_u_icg from delaybuf_23_core_clk (arrival 221.1 ps, 2.7 um away)
+    cts_post: u_bank0.g_32x46.u_macro/wclk clock at 346.7 ps after 2 delay buffers (target 351.7 ps)
+    cts_post: u_bank4.g_32x46.u_macro/wclk clock at 352.2 ps after 1 delay buffers (target 351.7 ps)
+
+The clock report (SS, placement parasitics, as for run 6) then put every
+macro pin inside the window, from -52.3 to -7.7 ps, but the register skew
+rose from 99.9 to 102.8 ps (max 449.2 to 453.1 ps), over the specification's
+100 ps::
+
+    slow core_clk all registers 10042: insertion min 350.3 mean 396.4 max 453.1 ps, skew 102.8 ps
+    clock_report: miss: core_clk register skew 102.8 ps over 100
+    clock_report: FAIL
+
+Global route on it, against global route on run 6: setup -19.8 against
+-17.9 ps, TNS -2,210 against -1,054 ps (repair's worst endpoint a clock
+gate's SE pin, which scan_en drives), hold +6.9 against +6.1 ps, 156 hold
+buffers added there against 7, 85,238 cells against 85,440, no overflow and
+no antenna violation in either.
+
+Decision: not adopted for the first detailed route. It trades three macro
+pins for the register skew, its setup at global route is no better, and the
+first detailed route had already started on run 6's scripts. The register
+skew, which both runs miss or just meet, is the next thing to study in the
+tree.
 
 Not done
 --------

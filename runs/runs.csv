@@ -14,3 +14,5 @@ grt_first,grt,-3.6,-36.1,6.4,0,,11671
 cts_scan_reorder,cts,-8.0,-13.1,-18.3,,,
 cts_gated_register_files,cts,-5.4,-10.2,11.0,,,11202
 grt_on_cts_run6,grt,-17.9,-1053.6,6.1,0,,
+cts_gate_feed_trial,cts,,,,,,
+grt_on_gate_feed_trial,grt,-19.8,-2210.1,6.9,0,,
