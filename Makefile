@@ -96,20 +96,65 @@ final: route
 gds: final
 	$(call stage,gds,do-gds,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.def $(RESULTS)/6_final.odb flow/final.mk,$(DONT_USE_LATE))
 
+# Timing ECO on the routed block (flow/eco.tcl): repair against the
+# parasitics that sign-off extracts from the final database, incremental
+# route, then the flow's final report and GDS in the flow variant "eco".
+# eco-only runs the stage on ECO_IN without building it first. Not yet part
+# of make signoff: no run of it has finished (runs/eco.rst).
+ECO_VARIANT := eco
+ECO_RESULTS := $(WORK)/results/asap7/rayl/$(ECO_VARIANT)
+ECO_IN ?= $(RESULTS)/6_final.odb
+ECO_SPEF_RUN ?= build/signoff/eco-spef
+ECO_SPEF_DIR ?= $(ECO_SPEF_RUN)/parasitics
+# Hold is repaired to 5 ps at FF, which is what sign-off's port and shift
+# paths missed by.
+ECO_HOLD_MARGIN ?= 5
+ECO_FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+.PHONY: eco eco-only
+eco: gds
+	$(MAKE) --no-print-directory eco-only
+
+eco-only:
+	signoff run signoff/rayl.toml --only parasitics --out $(ECO_SPEF_RUN) -j $(THREADS) \
+	  -D layout=$(abspath $(dir $(ECO_IN)))
+	for corner in slow fast; do \
+	  tag=$$( [[ $$corner == slow ]] && echo SS || echo FF ); \
+	  ln -sfn $$tag.spef $(ECO_SPEF_DIR)/$$corner.spef; \
+	done
+	mkdir -p $(WORK)/reports/asap7/rayl/$(ECO_VARIANT) $(WORK)/logs/asap7/rayl/$(ECO_VARIANT)
+	$(FLOW_ENV) ECO_IN=$(abspath $(ECO_IN)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	  ECO_OUT=$(ECO_RESULTS) REPORTS=$(WORK)/reports/asap7/rayl/$(ECO_VARIANT) \
+	  DONT_USE='$(DONT_USE_LATE)' HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  FILL_CELLS='$(ECO_FILL)' \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(WORK)/logs/asap7/rayl/$(ECO_VARIANT)/7_eco.log
+	cp $(RESULTS)/clock_period.txt $(ECO_RESULTS)/ 2>/dev/null || true
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	  $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS_SETTINGS)) \
+	  DONT_USE_CELLS='$(DONT_USE_LATE)' do-6_report do-gds
+
 # Sign-off: the whole flow to GDS, the machine's signoff command on it, then
 # the project's own checks on the final database. Every part runs, and the
 # target fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/rayl
 SIGNOFF_ARGS ?=
-OWN_CHECKS := clock-report stage-slack vt-util scan-shift xstate xstate-synth
+# The signed-off layout (signoff/rayl.toml's layout) and the checks on it
+# (the flow's own; the ECO stage has not completed a run yet)
+LAYOUT_RESULTS := $(RESULTS)
+LAYOUT_CHECKS := clock-report stage-slack vt-util scan-shift
+OWN_CHECKS := xstate xstate-synth
 .PHONY: signoff
 signoff: gds
 	status=0; \
 	signoff run signoff/rayl.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || \
 	  { echo "make signoff: signoff run failed"; status=1; }; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SPEF=$(RESULTS)/6_final.spef || \
+	for check in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check RESULTS=$(LAYOUT_RESULTS) REPORTS=$(LAYOUT_RESULTS) \
+	    SPEF=$(LAYOUT_RESULTS)/6_final.spef || \
 	    { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -165,7 +210,7 @@ image: place
 	  $(OPENROAD) flow/scripts/save_image.tcl
 
 image-routed: final
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen IMAGE=$(CURDIR)/runs/routed.png STAGE=6_final ROUTED=1 \
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen IMAGE=$(CURDIR)/runs/routed.png IMAGE_WIDTH=400 STAGE=6_final ROUTED=1 \
 	  $(OPENROAD) flow/scripts/save_image.tcl
 
 clean-flow:

@@ -86,7 +86,11 @@ The last column names the test or run that covers the case.
      - medium
      - The flow's SDC leaves ``scan_en`` free, sign-off's modes hold it by case
        analysis, and every port has 4.0 ns in ``shift``.
-     - ``signoff run`` timing in ``shift``; the scan shift simulation
+     - ``signoff run`` timing in ``shift`` (first whole run: setup +5.36 ns
+       at SS, hold -5.1 ps at FF on four input-port paths, as in ``func``,
+       one of them from ``scan_in[6]``);
+       the scan shift simulation (8 of 8 chains on the final database);
+       ``runs/signoff.rst``
    * - R10
      - At ``TRI_II`` = 3 a beam costs 1.2 x max(14, 18) = 21.6 cycles, and the
        nearer-count rule picks 3 whenever the count at 2 is above about
@@ -101,7 +105,8 @@ The last column names the test or run that covers the case.
      - high
      - Each bump feeds every point where our M9 straps pass under its 16 um
        outline. M8 and M9 straps are widened until the drop holds.
-     - IR estimate on the placed database; ``signoff run`` ir
+     - IR estimate on the placed database; ``signoff run`` ir (first whole
+       run: 0.92% at the workload's 63.06 mW, ``runs/signoff.rst``)
    * - R12
      - The 84 um node buffer did not fit in the upper 71.5 um of the west
        edge, and banks stacked in the north half left 2 um for beam setup.
@@ -114,7 +119,9 @@ The last column names the test or run that covers the case.
        neither the size nor the floorplan allowed for.
      - medium
      - The size counts them, and each macro pin edge keeps placement room.
-     - cell count and hold slack at the first routed database
+     - cell count and hold slack at the first routed database (82,090
+       placed cells; hold -5.1 ps at FF on four input-port paths, none at a
+       macro input; ``runs/signoff.rst``)
    * - R14
      - ``cells = 100000`` looked loose against the estimate.
      - medium

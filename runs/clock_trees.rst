@@ -183,5 +183,7 @@ tree.
 Not done
 --------
 
-No tree has been routed in detail yet. The cause of the remaining skew among
+The routed tree (run 6's scripts, clean checkout) is measured in
+``runs/make_signoff.rst``: skew 102.1 ps and five register-file clocks late at
+SS on the extracted wires. The cause of the remaining skew among
 the 196 gated branches was not studied.

@@ -16,3 +16,8 @@ cts_gated_register_files,cts,-5.4,-10.2,11.0,,,11202
 grt_on_cts_run6,grt,-17.9,-1053.6,6.1,0,,
 cts_gate_feed_trial,cts,,,,,,
 grt_on_gate_feed_trial,grt,-19.8,-2210.1,6.9,0,,
+route_clean_checkout,route,,,,0,1,
+final_clean_checkout,final,-20.7,-993.8,-5.9,,1,11236
+signoff_first_whole,signoff,28.0,,-5.1,,0,11236
+eco_run1_setup_crash,eco,-29.7,-2355.9,-6.3,,,
+eco_run2_stopped,eco,,,,,,

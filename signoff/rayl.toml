@@ -5,10 +5,15 @@ related_clocks = [["core_clk", "cfg_clk"]]
 # the tools' default time-outs are set for.
 patience = 2
 
+# The judged layout: the flow's final database. The timing ECO (make eco)
+# judges its own with -D layout=build/orfs/results/asap7/rayl/eco.
+[vars]
+layout = "build/orfs/results/asap7/rayl/base"
+
 [files]
 synth = "build/orfs/results/asap7/rayl/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/rayl/base/6_final.odb"
-gds = "build/orfs/results/asap7/rayl/base/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -56,6 +61,12 @@ reason = "the configuration reset comes from the SoC with no timing to our clock
 what = "constant_output"
 names = ["axi_bresp", "axi_rresp"]
 reason = "every AXI response is OKAY, so both response buses are tied to zero"
+
+[[allow]]
+what = "constant_output"
+names = ["score_data[55]", "score_data[56]", "score_data[57]", "score_data[58]", "score_data[59]",
+  "score_data[60]", "score_data[61]", "score_data[62]", "score_data[63]"]
+reason = "bits 63 to 55 of the score word are reserved and read as zero (interface, Score)"
 
 [[allow]]
 what = "unread_input"

@@ -7,6 +7,7 @@ read_db $::env(RESULTS)/$stage.odb
 set routed [expr { [info exists ::env(ROUTED)] && $::env(ROUTED) }]
 set view [open $::env(REPORTS)/save_image_view.tcl w]
 puts $view "set routed $routed"
+puts $view "set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 560 }]"
 puts $view {
 gui::fit
 gui::set_display_controls "*" visible false
@@ -23,10 +24,11 @@ if { $routed } {
     gui::set_display_controls "Layers/$layer" visible true
   }
   gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }
-save_image -width 560 $::env(IMAGE)
+save_image -width $width $::env(IMAGE)
 }
 close $view
 gui::show "source $::env(REPORTS)/save_image_view.tcl" false

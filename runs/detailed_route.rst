@@ -1,0 +1,49 @@
+Detailed route, final stage and GDS
+===================================
+
+Run: ``make signoff`` from a clean checkout of commit ``20db96a`` (see
+``runs/make_signoff.rst``), eight threads, on the clock tree and global route
+of that checkout. Those two stages rebuilt the same scripts as clock-tree run
+6 and its global route ("Clock trees", "First global route").
+
+Detailed route
+--------------
+
+``5_2_route``: 3 h 02 min elapsed (CPU 678%), about 28 GB of memory at its
+peak. The router's violation count by iteration (``5_2_route.json``)::
+
+    iter 0: 21208   iter 1: 3110   iter 2: 1922   iter 3: 70
+    iter 4: 7       iter 5: 7      iter 6 to 60: 1
+
+The first seven iterations took about 75 minutes. The last violation then
+stayed through every later iteration, which ran to the router's default end
+and took the other hour and three quarters. The router's report
+(``5_route_drc.rpt``)::
+
+    violation type: Metal Spacing
+    	srcs: net:VDD net:u_traversal.g_entry\[17\].u_gate.gated_clk
+    	bbox = (101.9550, 28.3590) - (102.0390, 28.3860) on Layer M2
+
+It is a gated clock wire against the M2 supply rail. Antenna checks after the
+route found 0 net and 0 pin violations. Wire length 421,922 um (M2 111,796,
+M3 192,136, M4 70,921, M5 33,413, M6 12,381, M7 1,275 um), 789,817 vias.
+
+Cause of the time: the single violation. Fix for the next route: end the
+detailed router after ten iterations (``DETAILED_ROUTE_END_ITERATION``) and
+clear what is left in the ECO stage. This was not done in this run.
+
+Final stage and GDS
+-------------------
+
+``6_report`` took 5 min 23 s and the GDS merge 11 s; the GDS holds the
+register files and SRAMs as empty cells by name (``GDS_ALLOW_EMPTY``). The
+flow's own final report (flow SDC, ``scan_en`` free, both corners in one
+session)::
+
+    finish__timing__setup__ws  -20.73 ps   (105 endpoints, scan_en paths)
+    finish__timing__setup__tns -993.8 ps
+    finish__timing__hold__ws   -5.92 ps    (6 endpoints)
+    standard cells 85,440, utilization 58.5%
+
+Sign-off's own timing of this database, in its modes, is in
+``runs/signoff.rst``.

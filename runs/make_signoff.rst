@@ -1,0 +1,57 @@
+make signoff from a clean checkout
+==================================
+
+Command, as a new user would run it, with an empty home directory and
+nothing but the machine's ``PATH``::
+
+    git clone <project> clone && cd clone
+    env -i HOME=<empty folder> PATH="$PATH" LANG=C.UTF-8 make signoff SIGNOFF_ARGS=--record
+
+Checkout: commit ``20db96a``. Threads: 8 (the Makefile's default), on a
+15-core machine shared with other runs for part of the time. Build folder:
+the clone's own ``build/``, empty at the start.
+
+Times from the databases' stamps (UTC, 24 December 2026): clone 16:07,
+synthesis done 16:10, placement 16:22, clock tree 16:30, global route 16:41,
+detailed route 19:43, final database 19:44, GDS 19:49, sign-off run
+19:50 to 20:07, own checks done 20:12. About 4 h 05 min in all, of which the
+detailed route took 3 h 02 min (``runs/detailed_route.rst``).
+
+Result: exit status 2, as the target fails when any part fails::
+
+    make signoff: signoff run failed
+    make signoff: clock-report failed
+
+- ``signoff run``: SIGNOFF FAIL, misses in structure, slack, electrical and
+  rtl, goals open (``runs/signoff.rst``).
+- ``clock-report`` (extracted SPEF of the final stage): FAIL at SS, PASS at FF::
+
+    slow core_clk all registers 10042: insertion min 301.0 mean 345.7 max 403.1 ps, skew 102.1 ps
+    slow cfg_clk mean minus core_clk mean: 11.5 ps
+    clock_report: miss: core_clk register skew 102.1 ps over 100
+    clock_report: miss: u_bank0.g_32x46.u_macro/wclk is +15.4 ps from core_clk's register mean, outside -80 to +10
+    clock_report: miss: u_bank0.g_32x46.u_macro/rclk is +16.5 ps from core_clk's register mean, outside -80 to +10
+    clock_report: miss: u_bank4.g_32x46.u_macro/wclk is +21.5 ps from core_clk's register mean, outside -80 to +10
+    clock_report: miss: u_bank4.g_32x46.u_macro/rclk is +18.0 ps from core_clk's register mean, outside -80 to +10
+    clock_report: miss: u_bank5.g_32x46.u_macro/rclk is +21.5 ps from core_clk's register mean, outside -80 to +10
+    clock_report: FAIL
+    fast core_clk all registers 10042: insertion min 177.6 mean 205.7 max 242.4 ps, skew 64.9 ps
+    fast cfg_clk mean minus core_clk mean: 4.8 ps
+    clock_report: PASS
+
+  The SRAMs sit 36 to 52 ps ahead of the mean at SS, inside the window.
+  Sign-off's own clocks check passed (skew 96.0 ps, port skew 37.8 ps, clock
+  slew 56.5 ps at most), so the misses are against the specification's
+  tighter tree limits only.
+- ``stage-slack`` (SS, func, the final stage's SPEF; 800 drivers were left
+  unannotated by that SPEF): PASS. Box tester worst stage 1 at +53.3 ps,
+  triangle tester worst stage 13 at +83.4 ps.
+- ``vt-util``: PASS. 82,090 standard cells (taps, decaps, fillers and the
+  10 macros left out), SLVT 5,427 (6.6%), utilization 58.1% of the core
+  (standard cells and macros), 50.5% of the area outside the macros.
+- ``scan-shift``: PASS, 8 chains, 10,142 flops, 1,691 shifts, 101 s.
+- ``xstate`` and ``xstate-synth``: PASS, 20 control outputs known in all 600
+  cycles after reset.
+
+The record in ``runs/signoff.csv`` is the file that this run wrote with
+``--record``.

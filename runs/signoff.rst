@@ -1,0 +1,156 @@
+Sign-off: first whole run
+=========================
+
+Run: ``signoff run signoff/rayl.toml`` inside ``make signoff`` from a clean
+checkout of commit ``20db96a`` (``runs/make_signoff.rst``), with
+``--record``, on the routed database of ``runs/detailed_route.rst``. Both
+modes (``func``, ``shift``) at SS, TT and FF. signoff 1.6d. The figures are in
+``runs/signoff.csv`` as that run wrote them.
+
+Verdict::
+
+    SIGNOFF FAIL rayl (not signed off): 22 passed; failed: rtl, structure, slack, electrical; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check with its line (times are from the start of the run)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        12 of 12 items passed, 28 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  size         2 of 2 items passed, 50 s
+    FAIL  structure    6 of 7 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 87 s
+    PASS  crossings    4 of 4 items passed, 123 s
+    PASS  coverage     3 of 3 items passed, 152 s
+    PASS  equiv        6 of 6 items passed, 173 s
+    PASS  parasitics   3 of 3 items passed, 205 s
+    FAIL  electrical   11 of 13 items passed, 205 s
+    FAIL  slack        34 of 36 items passed, 208 s
+    PASS  corners      11 of 11 items passed, 210 s
+    PASS  lvs          7 of 7 items passed, 318 s
+    PASS  power        4 of 4 items passed, 467 s
+    PASS  exceptions   3 of 3 items passed, 586 s
+    PASS  constrained  19 of 19 items passed, 587 s
+    PASS  clocks       16 of 16 items passed, 587 s
+    PASS  sdc          21 of 21 items passed, 588 s
+    PASS  macros       19 of 19 items passed, 636 s
+    PASS  routing      6 of 6 items passed, 744 s
+    PASS  ir           2 of 2 items passed, 773 s
+    PASS  gatesim      16 of 16 items passed, 885 s
+    PASS  drc          3 of 3 items passed, 1016 s
+    PASS  mutants      2 of 2 items passed, 1060 s
+    FAIL  rtl          5 of 6 items passed, 1074 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        2 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The lock check is N/A in a clean checkout outside the project's workspace,
+as in CI; the lock files themselves are committed copies.
+
+Figures
+-------
+
+==========================================  ==============================
+figure                                      value
+==========================================  ==============================
+setup slack, func SS / TT / FF              +28.0 / +169.8 / +230.0 ps
+setup slack, shift SS / TT / FF             +5.363 / +5.547 / +5.633 ns
+hold slack, func and shift, SS / TT / FF    +10.3 / +3.9 / -5.1 ps
+clock latency (largest mean), skew          336.0 ps, 96.0 ps
+port skew, clock-pin slew                   37.8 ps, 56.5 ps
+power (workload, 28,217 ns)                 63.06 mW (macros 33.75, clock 8.00, leakage 1.44)
+static IR drop (bump sources)               0.92%, 6.45 mV
+die, core                                   166.32 x 166.32 um (27,662 um2), 162.0 x 162.0 um (26,244 um2)
+placed cells, cell area, utilization        82,090, 11,236 um2, 58.5%
+synthesized cells, logic cells              75,906, 72,603
+registers, timed endpoints                  10,142, 42,670
+wire length, vias                           421,922 um, 789,817
+DRC                                         0 in the 58 of 289 windows run
+router violations (sign-off's count)        0
+coverage lines / branches                   99.66% / 98.70%
+mutants all / control                       90% / 95%
+==========================================  ==============================
+
+Misses and their causes
+-----------------------
+
+``structure``::
+
+    fail constant_output: 9 constant outputs not listed under [[allow]] what = "constant_output": score_data[55], score_data[56], score_data[57], score_data[58], score_data[59] and 4 more
+
+Bits 63 to 55 of the score word are reserved and read as zero (interface
+document, "Score"). The configuration now lists them under ``[[allow]]``
+with that reason. ``signoff run --only structure`` with that entry, on the
+same database, then passed::
+
+    PASS  structure    7 of 7 items passed, 38 s
+            note: constant outputs that are listed: 13
+
+``slack``::
+
+    fail hold/func/FF: -0.005074 ns (at least 0), hyp_data[88] to u_range_scorer.g_acc[1].hyp_id[8]$_DFF_P_/D; 4 of 21230 endpoints miss, by 0.01822 ns in all
+    fail hold/shift/FF: -0.005074 ns (at least 0), hyp_data[88] to u_range_scorer.g_acc[1].hyp_id[8]$_DFF_P_/D; 4 of 21230 endpoints miss, by 0.01822 ns in all
+
+Input-port hold at FF. Three misses run from ``hyp_data[88]`` into the
+``hyp_id[8]`` registers of three accumulators (-5.1, -5.0, -5.0 ps): the
+port's minimum delay counts from the registers' mean arrival (reference pin
+at 178.2 ps), and these registers' gated clock arrives at 218.6 ps, so the
+path through one input buffer is 5 ps short. The fourth runs from
+``scan_in[6]`` into ``u_range_scorer.g_entry[45].entry[19]`` (-3.2 ps). The flow's hold repair ran with both corners in one session on
+estimated wires; sign-off's extracted wires at FF leave these four. The fix is
+a hold buffer on each, in the ECO stage (``flow/eco.tcl``), which has not
+finished a run (``runs/eco.rst``).
+
+``electrical``::
+
+    fail slew/func/SS: 29 pins over; worst u_traversal.slot_overflow[14]$_SDFFE_PP0P_/SE 0.3444 ns (at most 0.32), u_traversal.slot_overflow[15]$_SDFFE_PP0P_/SE 0.3444 ns (at most 0.32)
+    fail slew/shift/SS: 29 pins over; worst u_traversal.slot_overflow[14]$_SDFFE_PP0P_/SE 0.3444 ns (at most 0.32), u_traversal.slot_overflow[15]$_SDFFE_PP0P_/SE 0.3444 ns (at most 0.32)
+
+Scan-enable pins at the end of one branch of the ``scan_en`` buffer tree see
+344 ps of slew against Liberty's 320 ps at SS. The flow repaired slew on
+estimated wires; the extracted ones are heavier. The fix is ``repair_design``
+on the routed database, in the ECO stage (same).
+
+``rtl``::
+
+    fail registers: 631 of 10306 registers' next states differ from the RTL: u_traversal.cur_index[1][0], u_traversal.cur_index[1][1], u_traversal.cur_index[1][2], u_traversal.cur_index[1][3], u_traversal.cur_index[1][4] and 626 more
+    note: 8 registers of the RTL have no partner: u_tri_test.u_recip.seed_stage1[11], u_box_test.g_child[0].g_axis[0].one_1[7], ...
+    note: 90 registers of the final netlist have no partner: u_beam_setup.u_recip.seed[0], ...
+
+From ``points.txt``: 110 registers differ, 6 are undecided, and 521 are
+unmatched, most in the box tester's plane registers (420), the two
+reciprocal units' pipeline registers (87) and traversal control's entry
+registers. The netlist has registers that the RTL lacks: the reciprocal
+units' ``seed`` (11 bits, named after the seed table's combinational output,
+where the RTL registers the 12-bit ``seed_stage1``) and element 0 of traversal control's ``cur_index``,
+``entry_count``, ``entry_index`` and ``entry_second`` arrays. So synthesis
+restructured the registers around the seed tables and merged or re-encoded some of
+traversal control's; the differing registers lie in the fan-out of those.
+The cause was not traced to the end, and no ``[[retimed]]`` entry has been
+written, since each needs its reason checked register by register. Against
+it stand ``equiv`` (final netlist against the synthesized one: pass) and
+``gatesim`` (every bench run on the synthesized and the final netlist from
+three random starts and from all ones: 16 of 16 pass). Neither proves the
+synthesized netlist equal to the RTL, so this stays an open miss.
+
+``goals``: ``bench_beam_cycles`` 17.82 against 17.0, on the pending list since
+``TRI_II = 3`` was chosen (see the README).
+
+Notes that limit what passed
+----------------------------
+
+- drc ran on 58 of the die's 289 windows (the tool's sampling), and counted
+  110,679 markers in 15 rules that stock blocks break too, which it does not
+  judge. The router's one leftover M2 spacing violation (VDD against a gated
+  clock at x = 102.0, y = 28.4 um, ``runs/detailed_route.rst``) was not in a
+  window that the deck ran, as far as the report shows, so it stands as a
+  known weakness.
+- lvs: the kit has no LVS deck; the GDS's metal and vias were traced to the
+  cells' pins, and no device was extracted. The macros are black boxes.
+- power and IR: activity from a run without cell delays (no glitch power),
+  and the macros' power is what their Liberty and ``power.macro_mw`` state.
+- Timing through the macros uses their typical-only views with 10% derates.
