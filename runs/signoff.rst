@@ -154,3 +154,18 @@ Notes that limit what passed
 - power and IR: activity from a run without cell delays (no glitch power),
   and the macros' power is what their Liberty and ``power.macro_mw`` state.
 - Timing through the macros uses their typical-only views with 10% derates.
+
+Second whole run: the landing configuration
+-------------------------------------------
+
+Run: ``signoff run signoff/rayl.toml -D layout=<the clean checkout's
+base results>`` from the project's workspace at commit ``5f5338f`` (the
+reserved score bits under ``[[allow]]``, the misses above in
+``signoff/pending``), on the same database. Verdict::
+
+    SIGNOFF OPEN rayl (not signed off): 25 passed; open: rtl, slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Here the lock check ran and passed (2 of 2), structure passed (7 of 7), and
+the record check passed (18 of 18 figures within 2% of ``runs/signoff.csv``).
+Every other figure is as in the first run. Open is not signed off: the four
+open checks are the pending rows, each with its cause above.
