@@ -11,11 +11,12 @@ Verdict::
 
     SIGNOFF FAIL rayl (not signed off): 22 passed; failed: rtl, structure, slack, electrical; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every check with its line (times are from the start of the run)::
+Every check with its line (times are from the start of the run; the lock
+line is paraphrased, as it names a folder outside the project)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clean checkout, so nothing was compared)
     PASS  design       14 of 14 items passed, 2 s
     PASS  bench        12 of 12 items passed, 28 s
     N/A   antenna      the kit has no antenna rules
