@@ -96,22 +96,22 @@ final: route
 gds: final
 	$(call stage,gds,do-gds,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.def $(RESULTS)/6_final.odb flow/final.mk,$(DONT_USE_LATE))
 
-# Timing ECO on the routed block (flow/eco.tcl): repair against the
-# parasitics that sign-off extracts from the final database, incremental
-# route, then the flow's final report and GDS in the flow variant "eco".
-# eco-only runs the stage on ECO_IN without building it first. Not yet part
-# of make signoff: no run of it has finished (runs/eco.rst).
+# Timing ECO on the routed block (flow/eco.tcl): hold and slew mended by Vt
+# swaps against the parasitics that sign-off extracts from the final
+# database, then the flow's final report and GDS in the flow variant "eco",
+# whose cells include the R flavour. eco-only runs the stage on ECO_IN
+# without building it first.
 ECO_VARIANT := eco
 ECO_RESULTS := $(WORK)/results/asap7/rayl/$(ECO_VARIANT)
 ECO_IN ?= $(RESULTS)/6_final.odb
 ECO_SPEF_RUN ?= build/signoff/eco-spef
 ECO_SPEF_DIR ?= $(ECO_SPEF_RUN)/parasitics
-# Hold is repaired to 5 ps at FF, which is what sign-off's port and shift
-# paths missed by.
+# Hold is mended to 5 ps at FF where a slower flavour is left, keeping 50 ps
+# of setup at SS.
 ECO_HOLD_MARGIN ?= 5
-ECO_FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
-  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
-.PHONY: eco eco-only
+ECO_SETUP_GUARD ?= 50
+ECO_VT := LVT SLVT RVT
+.PHONY: eco eco-only eco-stage
 eco: gds
 	$(MAKE) --no-print-directory eco-only
 
@@ -122,29 +122,30 @@ eco-only:
 	  tag=$$( [[ $$corner == slow ]] && echo SS || echo FF ); \
 	  ln -sfn $$tag.spef $(ECO_SPEF_DIR)/$$corner.spef; \
 	done
+	$(MAKE) --no-print-directory eco-stage
+
+eco-stage:
 	mkdir -p $(WORK)/reports/asap7/rayl/$(ECO_VARIANT) $(WORK)/logs/asap7/rayl/$(ECO_VARIANT)
 	$(FLOW_ENV) ECO_IN=$(abspath $(ECO_IN)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
-	  ECO_OUT=$(ECO_RESULTS) REPORTS=$(WORK)/reports/asap7/rayl/$(ECO_VARIANT) \
-	  DONT_USE='$(DONT_USE_LATE)' HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  FILL_CELLS='$(ECO_FILL)' \
+	  ECO_OUT=$(ECO_RESULTS) ECO_SDC=$(CURDIR)/constraints/rayl_func.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(WORK)/logs/asap7/rayl/$(ECO_VARIANT)/7_eco.log
-	cp $(RESULTS)/clock_period.txt $(ECO_RESULTS)/ 2>/dev/null || true
+	cp $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	  $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS_SETTINGS)) \
-	  DONT_USE_CELLS='$(DONT_USE_LATE)' do-6_report do-gds
+	  ASAP7_USE_VT='$(ECO_VT)' DONT_USE_CELLS='$(DONT_USE_LATE)' do-6_report do-gds
 
 # Sign-off: the whole flow to GDS, the machine's signoff command on it, then
 # the project's own checks on the final database. Every part runs, and the
 # target fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/rayl
 SIGNOFF_ARGS ?=
-# The signed-off layout (signoff/rayl.toml's layout) and the checks on it
-# (the flow's own; the ECO stage has not completed a run yet)
-LAYOUT_RESULTS := $(RESULTS)
+# The signed-off layout is the ECO's (signoff/rayl.toml's layout)
+LAYOUT_RESULTS := $(ECO_RESULTS)
 LAYOUT_CHECKS := clock-report stage-slack vt-util scan-shift
 OWN_CHECKS := xstate xstate-synth
 .PHONY: signoff
-signoff: gds
+signoff: eco
 	status=0; \
 	signoff run signoff/rayl.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || \
 	  { echo "make signoff: signoff run failed"; status=1; }; \

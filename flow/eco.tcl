@@ -1,23 +1,19 @@
-# Timing ECO on the routed block, as a stage of its own
+# Timing and electrical ECO on the routed block
 #
-# Reads the routed database (ECO_IN) and the parasitics that sign-off
-# extracted from it (ECO_SPEF_DIR/slow.spef and fast.spef), repairs slew,
-# capacitance and hold with the resizer, places the new and resized cells, rips up the wires
-# of every net whose pins changed or moved, and routes those again. Writes
-# ECO_OUT/6_1_fill.odb and its SDC, which the flow's final report and GDS
-# steps then read.
+# Every repair here is a swap between Vt flavours of one cell, which share one
+# layout, so placement and wiring stay as routed. A routed ECO was tried first
+# and dropped: on this database the detailed router's first pass alone ran
+# 25 minutes and its second did not reduce 1,000 spacing markers (run record
+# "Timing ECO stage").
 #
-# Status: its runs so far stopped short (runs/eco.rst). The incremental
-# global route below gave every net a guide, and detailed_route then re-routed
-# the whole die.
-#
-# Environment: ECO_IN, ECO_SPEF_DIR, ECO_OUT, FLOW_SDC, PLATFORM_DIR,
-# FILL_CELLS, DONT_USE, HOLD_MARGIN (ps), REPORTS.
+# Hold: cells on the data path of an endpoint under ECO_HOLD_MARGIN at FF go
+# one flavour slower (SL to L, L to R) while their SS setup stays above
+# ECO_SETUP_GUARD. Slew: a net's driver goes to SL, then its loads to the
+# flavour with the smallest input capacitance, under the same guard.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-source $root/flow/scripts/libs.tcl
 
-foreach name {ECO_IN ECO_SPEF_DIR ECO_OUT FLOW_SDC PLATFORM_DIR REPORTS FILL_CELLS} {
+foreach name {ECO_IN ECO_SPEF_DIR ECO_SDC ECO_OUT PLATFORM_DIR} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco: $name is not set"
     exit 1
@@ -29,96 +25,263 @@ foreach corner {slow fast} {
     exit 1
   }
 }
-
-rayl_read_libs {slow fast}
-read_db $::env(ECO_IN)
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $root/flow/final_pre.tcl
-if { [info exists ::env(DONT_USE)] && $::env(DONT_USE) ne "" } {
-  set_dont_use $::env(DONT_USE)
+proc env_or { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
 }
+set hold_margin [env_or ECO_HOLD_MARGIN 0]
+set setup_guard [env_or ECO_SETUP_GUARD 50]
+
+# Liberty: the three Vt flavours at SS and FF, and the SRAM views. The R
+# flavour is not in the flow's libraries: its LEF joins the database, and the
+# GDS step of the ECO variant merges its layouts (Makefile, eco-only). The
+# clock gates' enable condition ("when") on the sequential views' clock-gate
+# timing is dropped in a run-time copy, as sign-off does, so that the
+# registers behind a gate are timed here as they are there.
+file mkdir $::env(ECO_OUT)/liberty
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT RVT} {
+    foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$name
+    }
+    set seq asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    set in [open $lib_dir/$seq]
+    set text [read $in]
+    close $in
+    set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+    if { $count == 0 } {
+      puts "eco: no clock-gate condition found in $seq"
+      exit 1
+    }
+    set out [open $::env(ECO_OUT)/liberty/$seq w]
+    puts -nonewline $out $text
+    close $out
+    read_liberty -corner $corner $::env(ECO_OUT)/liberty/$seq
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+read_db $::env(ECO_IN)
+set db [ord::get_db]
+set block [ord::get_db_block]
+if { [$db findMaster BUFx2_ASAP7_75t_R] eq "NULL" } {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+source $root/flow/final_pre.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
 
+set log [open $::env(ECO_OUT)/eco_changes.txt w]
+proc note { text } {
+  puts "eco: $text"
+  puts $::log $text
+  flush $::log
+}
+
+proc ps { value } { format %.1f $value }
 proc eco_report { when } {
-  foreach corner {slow fast} {
-    puts [format "eco: %s %s setup %.1f ps hold %.1f ps" $when $corner \
-      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-  }
-  puts [format "eco: %s setup TNS %.1f ps" $when [total_negative_slack -max]]
-}
-eco_report before
-
-# Where every instance stands now
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  note "$when: setup slow [ps [worst_slack -corner slow -max]] ps,\
+    hold fast [ps [worst_slack -corner fast -min]] ps,\
+    hold slow [ps [worst_slack -corner slow -min]] ps"
+  set misses [slew_misses]
+  note "$when: [llength $misses] pins over their max slew at the slow corner"
 }
 
-remove_fillers
-set ::env(MIN_ROUTING_LAYER) M2
-set ::env(MAX_ROUTING_LAYER) M7
-set ::env(MIN_CLK_ROUTING_LAYER) M4
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
-set hold_margin [expr { [info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0 }]
-# Setup is met in sign-off's modes. The flow SDC leaves scan_en free, so its
-# setup misses are scan_en paths, which sign-off holds by case analysis, and
-# repair_timing -setup on this database crashed (segmentation fault in
-# RepairSetup, ECO run 1). Slew and capacitance are repaired, then hold with
-# scan_en free, which covers the shift paths too.
-repair_design -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
-check_placement -verbose
-
-# Nets on the pins of every new, resized or moved instance lose their wires
-set nets {}
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
-    continue
-  }
-  if { [[$inst getMaster] isFiller] } {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-      dict set nets [$net getName] $net
+# Pins over their max slew, from the violator report (the slow corner is
+# where they miss)
+proc slew_misses { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      lappend misses [get_pins $name]
     }
   }
+  return $misses
 }
-set ripped 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr ripped
+
+# The next slower flavour of a master, or "" if there is none in the database
+proc slower_master { name } {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if { [string match *$from $name] } {
+      set other [string range $name 0 end-[string length $from]]$to
+      if { [$::db findMaster $other] ne "NULL" } {
+        return $other
+      }
+      return ""
+    }
+  }
+  return ""
+}
+proc fastest_master { name } {
+  foreach from {_ASAP7_75t_L _ASAP7_75t_R} {
+    if { [string match *$from $name] } {
+      set other [string range $name 0 end-[string length $from]]_ASAP7_75t_SL
+      if { [$::db findMaster $other] ne "NULL" } {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+proc is_storage { master } {
+  regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master
+}
+
+eco_report before
+
+# 1. Hold by Vt swaps on the data path
+set swapped_hold 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  if { [llength $ends] == 0 } {
+    break
+  }
+  # Path objects do not outlive a change to the netlist: names first
+  set candidates {}
+  foreach end $ends {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { ![dict exists $candidates $name] } {
+        dict set candidates $name [list [get_full_name $pin] $endpoint]
+      }
+    }
+  }
+  set changed 0
+  dict for {name where} $candidates {
+    lassign $where pin_name endpoint
+    set master [get_property [get_cells $name] ref_name]
+    if { [is_storage $master] } {
+      continue
+    }
+    set other [slower_master $master]
+    if { $other eq "" } {
+      continue
+    }
+    replace_cell $name $other
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if { $setup < $setup_guard } {
+      replace_cell $name $master
+      note "hold: $name $master kept (setup [ps $setup] ps as $other)"
+      continue
+    }
+    note "hold: $name $master -> $other (for $endpoint)"
+    incr swapped_hold
+    incr changed
+  }
+  if { $changed == 0 } {
+    break
   }
 }
-puts "eco: $changed instances new, resized or moved; $ripped nets ripped up"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
-set antenna_rounds 0
-while { [check_antennas] && $antenna_rounds < 3 } {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
-  incr antenna_rounds
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  note "hold: left at [ps [get_property $end slack]] ps:\
+    [get_full_name [get_property $end endpoint]]"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-estimate_parasitics -placement
+# 2. Slew: a faster driver, then lighter loads
+proc slew_nets { } {
+  set nets {}
+  foreach pin [slew_misses] {
+    set net [get_nets -of_objects $pin]
+    if { $net ne "" } {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc lightest_master { name pin_name } {
+  set best ""
+  set best_cap 1e30
+  regsub {_ASAP7_75t_(SL|L|R)$} $name {} base
+  foreach vt {R L SL} {
+    set other ${base}_ASAP7_75t_$vt
+    if { [$::db findMaster $other] eq "NULL" } {
+      continue
+    }
+    set lib_pin [lindex [get_lib_pins */$other/$pin_name] 0]
+    set cap [get_property $lib_pin capacitance]
+    if { $cap < $best_cap } {
+      set best $other
+      set best_cap $cap
+    }
+  }
+  return $best
+}
+
+proc cell_setup { name } {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+foreach net_name [slew_nets] {
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+  if { [llength $driver] != 1 } {
+    note "slew: $net_name has [llength $driver] drivers, left alone"
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $driver]]
+  set master [get_property [get_cells $name] ref_name]
+  set other [fastest_master $master]
+  if { $other ne "" && ![is_storage $master] } {
+    replace_cell $name $other
+    note "slew: $name $master -> $other (driver of $net_name)"
+  }
+}
+foreach net_name [slew_nets] {
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    lappend loads [list [get_full_name [get_cells -of_objects $load]] [get_property $load lib_pin_name]]
+  }
+  foreach load $loads {
+    lassign $load name pin_name
+    set master [get_property [get_cells $name] ref_name]
+    set other [lightest_master $master $pin_name]
+    if { $other eq "" || $other eq $master } {
+      continue
+    }
+    replace_cell $name $other
+    set setup [cell_setup $name]
+    if { $setup < $setup_guard } {
+      replace_cell $name $master
+      note "slew: $name $master kept (setup [ps $setup] ps as $other)"
+      continue
+    }
+    note "slew: $name $master -> $other (load of $net_name)"
+  }
+}
+foreach pin [slew_misses] {
+  note "slew: left over its limit: [get_full_name $pin]"
+}
+
+eco_report after
+close $log
+
 file mkdir $::env(ECO_OUT)
 write_db $::env(ECO_OUT)/6_1_fill.odb
 foreach name {6_1_fill 6_final} {

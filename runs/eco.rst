@@ -1,40 +1,111 @@
-Timing ECO stage: first two runs (not finished)
-===============================================
+Timing ECO stage
+================
 
-Stage: ``make eco-only`` (``flow/eco.tcl``) on the final database of the
-clean-checkout run (commit ``20db96a``), with the parasitics that
-``signoff run --only parasitics`` extracted from it, six threads.
+The ECO stage (``make eco``, ``flow/eco.tcl``) mends what sign-off missed on
+the routed block. Every run below started from the final database of the
+clean-checkout run (commit ``20db96a``, ``runs/make_signoff.rst``), with the
+SS and FF parasitics that ``signoff run --only parasitics`` extracted from
+it. Sign-off had found hold at -5.1 ps at FF on four input-port paths and
+29 scan-enable pins at up to 344 ps of slew against Liberty's 320 ps at SS
+(``runs/signoff.rst``).
 
-Run 1: the stage read both corners' SPEF and reported, with the flow SDC
-(``scan_en`` free)::
+Runs 1 and 2: resizer repair and an incremental route
+-----------------------------------------------------
 
-    eco: before slow setup -29.7 ps hold 10.6 ps
-    eco: before fast setup 87.8 ps hold -6.3 ps
-    eco: before setup TNS -2355.9 ps
+Run 1 crashed in ``repair_timing -setup`` (segmentation fault in
+``rsz::RepairSetup::repairEndpoint``), so setup repair was dropped. The setup
+misses in the flow SDC are ``scan_en`` paths, which sign-off holds by case
+analysis.
 
-then crashed in ``repair_timing -setup`` (segmentation fault in
-``rsz::RepairSetup::repairEndpoint``). The setup misses in the flow SDC are
-``scan_en`` paths, which sign-off holds by case analysis, and sign-off's setup
-passes in every mode and corner, so the stage no longer repairs setup.
-
-Run 2 (``repair_design``, then hold repair to 5 ps)::
+Run 2 ran ``repair_design`` and hold repair to 5 ps::
 
     [INFO RSZ-0034] Found 1 slew violations.
     [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
-    [INFO RSZ-0046] Found 11 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 12 hold buffers.
     eco: 16 instances new, resized or moved; 17 nets ripped up
 
-``repair_design`` found one slew violation where sign-off counts 29 pins,
-since the stage times with the flow's SDC and its own view of the loads;
-whether one buffer clears all 29 was not judged. The detailed route after
-``global_route -start_incremental`` / ``-end_incremental`` then gave every
-net a guide and re-routed the whole die: its 0th iteration ran 28 minutes
-and stood at 937 violations at 90%. The first full route needed about
-75 minutes more to fall from there to one violation
-(``runs/detailed_route.rst``), which did not fit before this landing, so the
-run was stopped. It has no result.
+The global route gave every net a guide, and the detailed router then
+rerouted the whole die. We stopped it after its first pass (32 min, 1,104
+violations).
 
-Next: route only the ripped-up nets (keep the other wires' guides out, or
-route the ECO from the DEF as a scratch session, as the tool notes suggest),
-and limit the router's iterations.
+Run 3: route only the changed nets
+----------------------------------
+
+Run 3 first swapped Vt flavours for hold, then put a copy of the scan-enable
+driver in front of the farther 32 of its 65 loads. It took the wires off that
+net, off the new net, and off the gated clock that the router's own report
+named, and cleared the guides of the other 82,232 nets so that only those three were
+routed. Track assignment saw only those nets (59 vertical and 81 horizontal
+wires), but the first pass still visited the whole die::
+
+    [INFO DRT-0199]   Number of violations = 1038.
+    Metal Spacing      346    660      5      0     (M1 M2 M3 M4)
+    [INFO DRT-0267] cpu time = 03:14:00, elapsed time = 00:25:33
+
+The second pass stood at 1,021 markers after 14 minutes. Nearly all markers
+are M1 and M2 spacing in areas that the ECO did not touch, and the router
+cannot rip up nets without guides, so we stopped the run as not converging.
+Run 2 showed the same count with every guide kept. We take these markers to
+come from reading the routed database back into the router, since the first
+route ended with one marker, but the cause was not traced further.
+
+Run 4: Vt swaps only (adopted)
+------------------------------
+
+The flavours of an ASAP7 cell share one layout, so a swap changes neither
+placement nor wiring, and it needs only a new GDS. Run 4 does only that:
+
+- Hold: every cell on the data path of an FF endpoint under 5 ps goes one
+  flavour slower, as long as its SS setup stays above 50 ps. This gave ten
+  buffers on four input paths, moved from L to R.
+- Slew: the scan-enable branch driver ``place5939`` goes from
+  ``BUFx5_ASAP7_75t_L`` to ``_SL``. That brought the worst pin from 344 to
+  323 ps. Then its 65 scan-flop loads go to ``SDFHx1_ASAP7_75t_R``, whose
+  ``SE`` pin is 3% lighter, which brought it to 315 ps. The worst setup slack
+  of those flops went from 154.9 to 143.8 ps.
+
+The R cells come from the kit's R LEF and Liberty. The ECO variant's GDS step
+merges the R layouts (``ASAP7_USE_VT = LVT SLVT RVT``), and the project's own
+scripts now read the R views as well.
+
+The stage's own lines (``make eco-stage``, 8 threads, 1.5 min, then the
+final report and the GDS in 5.5 min)::
+
+    eco: before: setup slow 28.0 ps, hold fast -4.6 ps, hold slow 10.2 ps
+    eco: before: 29 pins over their max slew at the slow corner
+    eco: hold: left at 0.8 ps: u_range_scorer.g_acc[1].hyp_id[8]$_DFF_P_/D
+    eco: hold: left at 2.2 ps: u_range_scorer.g_entry[45].entry[19]$_DFF_P_/SI
+    eco: after: setup slow 28.0 ps, hold fast 0.8 ps, hold slow 23.1 ps
+    eco: after: 0 pins over their max slew at the slow corner
+
+The stage times with both corners loaded, and it reads FF hold 0.5 ps
+better than sign-off, which loads one corner at a time.
+
+======================================  ===============  ===============
+``signoff run``, same checks            before the ECO   after the ECO
+======================================  ===============  ===============
+hold, func and shift, FF                -5.1 ps          +0.3 ps
+hold, SS                                +10.3 ps         +23.2 ps
+setup, func, SS                         +28.0 ps         +28.0 ps
+max-slew misses at SS                   29 (344 ps)      0 (315 ps)
+R-flavour cells                         0                75
+======================================  ===============  ===============
+
+The "after" column comes from the sign-off run on the ECO layout
+(``runs/signoff.rst``, third run). The R-cell count comes from
+``make vt-util`` on that layout. Hold at FF passes by only 0.3 ps. The
+endpoint is ``u_range_scorer.g_acc[1].hyp_id[8]``, and its path is the
+port's own input buffer, which is already in the slowest flavour. The one
+larger step left would be a capture-flop swap, and trying the R flop there
+broke setup at SS, so we did not take it.
+
+Not done here:
+
+- The router's one M2 spacing marker from the first route (VDD against
+  ``u_traversal.g_entry[17].u_gate.gated_clk``) stays. Clearing it needs a
+  routed ECO, which runs 2 and 3 could not finish.
+- The ECO is redone on every ``make signoff``, since the stage has no content
+  stamp.
+- ``make signoff`` with the ECO in it has not yet run from a clean checkout.
+  Run 4 is ``make eco-stage`` on the clean checkout's database, with the
+  parasitics that the first whole sign-off run had extracted from it.

@@ -1,4 +1,5 @@
-# Liberty views of the block: the cells in the flow's two Vt flavours, and
+# Liberty views of the block: the cells in the flow's two Vt flavours and the
+# R flavour that the timing ECO swaps in, and
 # the typical-only SRAM views at every corner
 
 proc rayl_read_libs { corners } {
@@ -8,7 +9,7 @@ proc rayl_read_libs { corners } {
   define_corners {*}$corners
   foreach corner $corners {
     set tag [dict get $tags $corner]
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
       foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
           OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
           SEQ_${vt}_${tag}_nldm_220123.lib] {

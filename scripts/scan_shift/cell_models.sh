@@ -8,7 +8,7 @@ platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
 # Logic from the typical Liberty views
 reads=""
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
   for lib in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
       OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib; do
     reads+="read_liberty -ignore_miss_func $platform/lib/NLDM/asap7sc7p5t_$lib; "
