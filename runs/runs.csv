@@ -21,3 +21,6 @@ final_clean_checkout,final,-20.7,-993.8,-5.9,,1,11236
 signoff_first_whole,signoff,28.0,,-5.1,,0,11236
 eco_run1_setup_crash,eco,-29.7,-2355.9,-6.3,,,
 eco_run2_stopped,eco,,,,,,
+eco_run3_routed_stopped,eco,,,,,1038,
+eco_run4_vt_swaps,eco,28.0,,0.8,,1,11236
+signoff_eco,signoff,28.0,,0.3,,0,11236
