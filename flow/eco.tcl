@@ -9,7 +9,8 @@
 # Hold: cells on the data path of an endpoint under ECO_HOLD_MARGIN at FF go
 # one flavour slower (SL to L, L to R) while their SS setup stays above
 # ECO_SETUP_GUARD. Slew: a net's driver goes to SL, then its loads to the
-# flavour with the smallest input capacitance, under the same guard.
+# flavour with the smallest input capacitance, under the same guard. Clock:
+# cells that serve late macro clock pins or the latest registers go to SL.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -136,11 +137,132 @@ proc fastest_master { name } {
   }
   return ""
 }
+proc rayl_macro_insts { } {
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
 proc is_storage { master } {
   regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master
 }
 
 eco_report before
+
+# 0. Clock tree against the specification's clock limits at SS: macro clock
+#    pins at most ECO_MACRO_LATE ps after core_clk's register mean, and the
+#    registers within ECO_SKEW ps. Buffers and gates that serve the late pins
+#    go to SL while setup keeps ECO_SETUP_FLOOR ps and no new hold miss
+#    appears at FF.
+set macro_late [env_or ECO_MACRO_LATE 8]
+set skew_target [env_or ECO_SKEW 98]
+set setup_floor [env_or ECO_SETUP_FLOOR 20]
+
+proc core_clk_registers { } {
+  set found {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match SDF* $master] || [string match DFF* $master] } {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+proc arrival { pin_name } {
+  get_property [get_pins $pin_name] arrival_max_rise
+}
+proc hold_misses { } {
+  llength [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]
+}
+# Swap one clock cell to SL, or undo it if setup or hold suffers
+proc clock_swap { name why } {
+  set master [get_property [get_cells $name] ref_name]
+  set other [fastest_master $master]
+  if { $other eq "" } {
+    return 0
+  }
+  set misses_before [hold_misses]
+  replace_cell $name $other
+  set setup [worst_slack -corner slow -max]
+  set misses [hold_misses]
+  if { $setup < $::setup_floor || $misses > $misses_before } {
+    replace_cell $name $master
+    note "clock: $name $master kept (setup [ps $setup] ps, $misses hold misses at FF as $other)"
+    return 0
+  }
+  note "clock: $name $master -> $other ($why)"
+  return 1
+}
+
+set registers [core_clk_registers]
+proc register_stats { } {
+  set times [lmap pin $::registers { arrival $pin }]
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+lassign [register_stats] low mean high
+note "clock: before: [llength $registers] core_clk registers, skew [ps [expr { $high - $low }]] ps, mean [ps $mean] ps"
+
+# Late macro pins: the cells on their own branch, nearest first, then up to
+# ECO_MACRO_SHARED levels of the tree that they share with other sinks
+set macro_shared [env_or ECO_MACRO_SHARED 2]
+foreach inst [rayl_macro_insts] {
+  foreach pin_name {clk wclk rclk} {
+    set name [$inst getName]/$pin_name
+    if { [get_pins -quiet $name] eq "" } {
+      continue
+    }
+    set pin [get_pins $name]
+    set shared 0
+    while { [arrival $name] - [lindex [register_stats] 1] > $macro_late } {
+      set net [get_nets -of_objects $pin]
+      if { [llength [get_pins -of_objects $net -filter "direction==input"]] > 1 } {
+        incr shared
+      }
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      if { $shared > $macro_shared || [llength $driver] != 1 } {
+        break
+      }
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      clock_swap $cell "$name [ps [expr { [arrival $name] - [lindex [register_stats] 1] }]] ps late"
+      set master [get_property [get_cells $cell] ref_name]
+      set pin [get_pins $cell/[expr { [string match ICG* $master] ? "CLK" : "A" }]]
+    }
+    note "clock: $name at [ps [expr { [arrival $name] - [lindex [register_stats] 1] }]] ps from the register mean"
+  }
+}
+
+# Skew: the leaf buffer of the latest register, one at a time
+set tried {}
+for { set step 0 } { $step < 20 } { incr step } {
+  lassign [register_stats] low mean high
+  if { $high - $low <= $skew_target } {
+    break
+  }
+  set latest ""
+  foreach pin $registers {
+    if { [arrival $pin] == $high } {
+      set latest $pin
+      break
+    }
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $latest]] -filter "direction==output"]
+  set cell [get_full_name [get_cells -of_objects $driver]]
+  if { [lsearch -exact $tried $cell] >= 0 } {
+    break
+  }
+  lappend tried $cell
+  if { ![clock_swap $cell "leaf of $latest at [ps $high] ps, skew [ps [expr { $high - $low }]] ps"] } {
+    break
+  }
+}
+lassign [register_stats] low mean high
+note "clock: after: skew [ps [expr { $high - $low }]] ps, mean [ps $mean] ps"
+
 
 # 1. Hold by Vt swaps on the data path
 set swapped_hold 0

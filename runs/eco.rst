@@ -82,7 +82,7 @@ The stage times with both corners loaded, and it reads FF hold 0.5 ps
 better than sign-off, which loads one corner at a time.
 
 ======================================  ===============  ===============
-``signoff run``, same checks            before the ECO   after the ECO
+``signoff run``, same checks            before the ECO   after run 4
 ======================================  ===============  ===============
 hold, func and shift, FF                -5.1 ps          +0.3 ps
 hold, SS                                +10.3 ps         +23.2 ps
@@ -91,13 +91,53 @@ max-slew misses at SS                   29 (344 ps)      0 (315 ps)
 R-flavour cells                         0                75
 ======================================  ===============  ===============
 
-The "after" column comes from the sign-off run on the ECO layout
-(``runs/signoff.rst``, third run). The R-cell count comes from
+The "after" column comes from a sign-off run on run 4's layout (see
+``runs/signoff.rst``, third run). The R-cell count comes from
 ``make vt-util`` on that layout. Hold at FF passes by only 0.3 ps. The
 endpoint is ``u_range_scorer.g_acc[1].hyp_id[8]``, and its path is the
 port's own input buffer, which is already in the slowest flavour. The one
 larger step left would be a capture-flop swap, and trying the R flop there
 broke setup at SS, so we did not take it.
+
+Runs 5 to 7: clock swaps for the specification's clock limits
+--------------------------------------------------------------
+
+The layout checks of run 4 still failed two of the specification's own clock
+limits at SS (``make clock-report``): register skew 102.1 ps against 100,
+and five register-file clock pins 15 to 22 ps later than ``core_clk``'s
+register mean, against 10. Each late pin sits behind its own clock gate and
+buffer (``ICGx2`` and ``BUFx8`` in L), and the latest registers are behind the
+triangle tester's first stage gate. Run 5 added a clock step ahead of the
+hold step. The cells on a late macro pin's own branch go to SL until the pin
+is within 8 ps of the mean. Then the leaf buffer of the latest register goes
+to SL until the skew is within 98 ps. Each swap is undone if setup at SS
+falls under 20 ps or a new hold miss appears at FF. Run 5 left
+``u_bank5 rclk`` at +10.0 ps, because its branch ends at a shared leaf
+buffer. Run 6 may also swap up to two shared levels, and it swapped the
+leaves ``clkbuf_leaf_10`` and ``clkbuf_leaf_45``. The second of these also
+feeds the latest registers' gate::
+
+    eco: clock: before: 10042 core_clk registers, skew 102.1 ps, mean 345.7 ps
+    eco: clock: clkbuf_leaf_45_core_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL (u_bank5.g_32x46.u_macro/rclk 10.1 ps late)
+    eco: clock: u_bank5.g_32x46.u_macro/rclk at 4.7 ps from the register mean
+    eco: clock: after: skew 96.6 ps, mean 345.6 ps
+    eco: after: setup slow 28.0 ps, hold fast 0.8 ps, hold slow 23.1 ps
+
+The step swapped 11 clock cells. The skew was already within 98 ps after
+the macro branches, so the skew loop swapped nothing. Setup and hold stayed
+as in run 4.
+Run 7 is the same script in the default variant ``eco``. Its swap list and
+netlist are identical to run 6, and it is the layout that sign-off judges.
+``make clock-report`` on it:
+
+======================================  ===============  ===============
+SS, ``make clock-report``               run 4            run 7
+======================================  ===============  ===============
+``core_clk`` register skew              102.1 ps         96.6 ps
+latest register-file clock pin          +21.5 ps         +6.2 ps
+``cfg_clk`` mean minus ``core_clk``     +11.5 ps         +11.6 ps
+verdict (FF passes in both)             FAIL             PASS
+======================================  ===============  ===============
 
 Not done here:
 
