@@ -23,4 +23,6 @@ eco_run1_setup_crash,eco,-29.7,-2355.9,-6.3,,,
 eco_run2_stopped,eco,,,,,,
 eco_run3_routed_stopped,eco,,,,,1038,
 eco_run4_vt_swaps,eco,28.0,,0.8,,1,11236
-signoff_eco,signoff,28.0,,0.3,,0,11236
+signoff_eco_run4,signoff,28.0,,0.3,,0,11236
+eco_run7_clock_swaps,eco,28.0,,0.8,,1,11236
+signoff_eco_run7,signoff,28.0,,0.3,,0,11236
