@@ -139,6 +139,24 @@ latest register-file clock pin          +21.5 ps         +6.2 ps
 verdict (FF passes in both)             FAIL             PASS
 ======================================  ===============  ===============
 
+What the ECO changed
+--------------------
+
+``signoff/rayl.toml`` has a ``[frozen]`` table that compares the ECO layout
+with the flow's final database. ``signoff run --only frozen`` on run 7's
+layout::
+
+    PASS  frozen       24 of 24 items passed, 136 s
+    figures: cells_added=0 cells_removed=0 cells_resized=87 cells_moved=0 nets_rerouted=0
+
+The check found no change to ports, logic, placement, pins or outline, or to
+any wire or via on M1 to M9. The 87 resized cells are the 11 clock cells, the
+10 hold buffers, the scan-enable driver and its 65 loads. The clock tree is
+left out of the table. With it in, the check failed with exactly the 11
+clock-cell swaps, for example::
+
+    fail clock_tree: 11 changes: clkbuf_leaf_10_core_clk (was BUFx12_ASAP7_75t_L on delaybuf_5_core_clk.Y at 94.068 108.27 MX, is BUFx12_ASAP7_75t_SL on delaybuf_5_core_clk.Y at 94.068 108.27 MX), ...
+
 Not done here:
 
 - The router's one M2 spacing marker from the first route (VDD against

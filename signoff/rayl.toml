@@ -92,3 +92,10 @@ reason = "memory_dff moves the mantissa register ahead of each seed table into t
 [[retimed]]
 registers = ["u_traversal.cur_index", "u_traversal.entry_index", "u_traversal.entry_count", "u_traversal.entry_second"]
 reason = "opt_mem_widen packs these arrays into wider words before memory_map, which names each flip-flop by word and bit, so the netlist's entry_index[1][0] is bit 0 of entry 4 and pairing by name fails"
+
+# The timing ECO swaps Vt flavours only. The clock tree is left out, since its
+# clock step swaps clock buffers and gates on purpose.
+[frozen]
+start = "build/orfs/results/asap7/rayl/base/6_final.odb"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
