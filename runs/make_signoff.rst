@@ -55,3 +55,34 @@ Result: exit status 2, as the target fails when any part fails::
 
 The record in ``runs/signoff.csv`` is the file that this run wrote with
 ``--record``.
+
+Second run: the ECO stage in make signoff
+-----------------------------------------
+
+In the same clone and build folder, the checkout was moved to commit
+``7d309af``, which adds the timing ECO to ``make signoff``. The target was then
+run again as a new user, with an empty home directory and
+``SIGNOFF_ARGS=--record``. Every stage up to the GDS kept its database,
+because the content keys of its inputs had not changed::
+
+    synth: inputs unchanged, keeping 1_synth.odb
+    ...
+    gds: inputs unchanged, keeping 6_final.gds
+    make --no-print-directory eco-only
+
+This run therefore checks the ECO part of the target and everything after
+it, not a rebuild from scratch. Times (UTC, 25 December 2026): start 00:40,
+parasitics extracted 00:42, ECO database 00:45, GDS 00:51, sign-off
+00:51 to 01:07, own checks done 01:15. About 35 minutes in all.
+
+Result: exit status 0.
+
+- ``signoff run``: ``SIGNOFF OPEN rayl (not signed off): 25 passed; open:
+  rtl, goals``. The lock check is N/A outside the project's workspace, and
+  ``[frozen]`` was not yet in the configuration. The figures it wrote to
+  ``runs/signoff.csv`` match the workspace run's exactly (third whole run,
+  ``runs/signoff.rst``).
+- The ECO's list of changes (``eco_changes.txt``) matches the workspace run
+  line for line.
+- ``clock-report`` PASS at SS and FF, and ``stage-slack``, ``vt-util``,
+  ``scan-shift``, ``xstate`` and ``xstate-synth`` PASS.
