@@ -88,7 +88,7 @@ The last column names the test or run that covers the case.
        analysis, and every port has 4.0 ns in ``shift``.
      - ``signoff run`` timing in ``shift`` (first whole run: setup +5.36 ns
        at SS, hold -5.1 ps at FF on four input-port paths, as in ``func``,
-       one of them from ``scan_in[6]``; on the ECO layout: hold +0.3 ps at
+       one of them from ``scan_in[6]``; on the ECO layout: hold +4.5 ps at
        FF in both modes); the scan shift simulation (8 of 8 chains on the
        final and the ECO database); ``runs/signoff.rst``, ``runs/eco.rst``
    * - R10
@@ -121,7 +121,7 @@ The last column names the test or run that covers the case.
      - The size counts them, and each macro pin edge keeps placement room.
      - cell count and hold slack at the first routed database (82,090
        placed cells; hold -5.1 ps at FF on four input-port paths, none at a
-       macro input; after the ECO +0.3 ps; ``runs/signoff.rst``)
+       macro input; after the ECO +4.5 ps; ``runs/signoff.rst``)
    * - R14
      - ``cells = 100000`` looked loose against the estimate.
      - medium

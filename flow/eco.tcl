@@ -8,7 +8,7 @@
 #
 # Hold: cells on the data path of an endpoint under ECO_HOLD_MARGIN at FF go
 # one flavour slower (SL to L, L to R) while their SS setup stays above
-# ECO_SETUP_GUARD. Slew: a net's driver goes to SL, then its loads to the
+# ECO_SETUP_GUARD, and then the capture clock's last buffer goes to SL. Slew: a net's driver goes to SL, then its loads to the
 # flavour with the smallest input capacitance, under the same guard. Clock:
 # cells that serve late macro clock pins or the latest registers go to SL.
 
@@ -311,6 +311,35 @@ for { set round 1 } { $round <= 4 } { incr round } {
   }
   if { $changed == 0 } {
     break
+  }
+}
+
+# Where the data path has no slower flavour left, up to ECO_CAPTURE_LEVELS
+# cells of the capture clock's branch go to SL, under the clock step's guards
+set capture_levels [env_or ECO_CAPTURE_LEVELS 3]
+set endpoints [lmap end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+  -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] { get_full_name [get_property $end endpoint] }]
+set tried {}
+foreach endpoint $endpoints {
+  set pin [get_pins [get_full_name [get_cells -of_objects [get_pins $endpoint]]]/CLK]
+  for { set level 0 } { $level < $capture_levels } { incr level } {
+    if { [get_property [get_pins $endpoint] slack_min] >= $hold_margin } {
+      break
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    set master [get_property [get_cells $cell] ref_name]
+    if { ![string match BUF* $master] && ![string match ICG* $master] } {
+      break
+    }
+    if { [lsearch -exact $tried $cell] < 0 } {
+      lappend tried $cell
+      clock_swap $cell "capture clock of $endpoint at [ps [get_property [get_pins $endpoint] slack_min]] ps"
+    }
+    set pin [get_pins $cell/[expr { [string match ICG* $master] ? "CLK" : "A" }]]
   }
 }
 foreach end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \

@@ -126,9 +126,9 @@ feeds the latest registers' gate::
 The step swapped 11 clock cells. The skew was already within 98 ps after
 the macro branches, so the skew loop swapped nothing. Setup and hold stayed
 as in run 4.
+
 Run 7 is the same script in the default variant ``eco``. Its swap list and
-netlist are identical to run 6, and it is the layout that sign-off judges.
-``make clock-report`` on it:
+netlist are identical to run 6. ``make clock-report`` on it:
 
 ======================================  ===============  ===============
 SS, ``make clock-report``               run 4            run 7
@@ -139,21 +139,46 @@ latest register-file clock pin          +21.5 ps         +6.2 ps
 verdict (FF passes in both)             FAIL             PASS
 ======================================  ===============  ===============
 
+Runs 8 and 9: hold margin from the capture clock
+-------------------------------------------------
+
+Run 4 left hold at FF at +0.3 ps in sign-off. The data path of the worst
+endpoint is a single input buffer that is already in R, and a block's hold
+can read a few ps worse once it is timed flat in the SoC. The hold step now
+goes on to the capture clock where the data path has nothing slower left.
+Up to three cells of the capture branch (the leaf buffer, the buffer above
+it and the clock gate) go to SL under the clock step's guards, until the
+endpoint reaches the 5 ps margin. Run 8 swapped only the leaf buffer and
+gained 1 ps. Run 9 (``make eco-stage``, the layout that sign-off now judges)
+swapped all three on each of the four endpoints::
+
+    eco: clock: clkbuf_1_0__f_u_range_scorer.g_acc[1].id_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL (capture clock of u_range_scorer.g_acc[1].hyp_id[8]$_DFF_P_/D at 0.8 ps)
+    eco: clock: clkbuf_0_u_range_scorer.g_acc[1].id_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL (capture clock of u_range_scorer.g_acc[1].hyp_id[8]$_DFF_P_/D at 1.8 ps)
+    eco: clock: u_range_scorer.g_acc[1].u_id_gate.u_icg ICGx2_ASAP7_75t_L -> ICGx2_ASAP7_75t_SL (capture clock of u_range_scorer.g_acc[1].hyp_id[8]$_DFF_P_/D at 2.5 ps)
+    eco: hold: left at 3.9 ps: u_range_scorer.g_acc[1].hyp_id[8]$_DFF_P_/D
+    eco: after: setup slow 28.0 ps, hold fast 3.9 ps, hold slow 23.5 ps
+
+In sign-off the worst FF hold went from +0.3 to +4.5 ps, on the same
+endpoint, and SS setup stayed at +28.0 ps (``runs/signoff.rst``, third run).
+The clock report stayed as in run 7 (register skew 96.6 ps at SS, PASS at
+both corners). That endpoint still sits 0.5 ps short of the 5 ps margin,
+because a fourth level of its clock branch would be shared with other
+registers.
+
 What the ECO changed
 --------------------
 
 ``signoff/rayl.toml`` has a ``[frozen]`` table that compares the ECO layout
-with the flow's final database. ``signoff run --only frozen`` on run 7's
-layout::
+with the flow's final database. In the whole run on run 9's layout::
 
-    PASS  frozen       24 of 24 items passed, 136 s
-    figures: cells_added=0 cells_removed=0 cells_resized=87 cells_moved=0 nets_rerouted=0
+    PASS  frozen       24 of 24 items passed, 310 s
+    figures: cells_added=0 cells_removed=0 cells_resized=99 cells_moved=0 nets_rerouted=0
 
 The check found no change to ports, logic, placement, pins or outline, or to
-any wire or via on M1 to M9. The 87 resized cells are the 11 clock cells, the
-10 hold buffers, the scan-enable driver and its 65 loads. The clock tree is
-left out of the table. With it in, the check failed with exactly the 11
-clock-cell swaps, for example::
+any wire or via on M1 to M9. The 99 resized cells are the 23 clock cells,
+the 10 hold buffers, the scan-enable driver and its 65 loads. The clock tree is
+left out of the table. In an earlier trial on run 7's layout it was in, and
+the check failed with exactly that run's 11 clock-cell swaps, for example::
 
     fail clock_tree: 11 changes: clkbuf_leaf_10_core_clk (was BUFx12_ASAP7_75t_L on delaybuf_5_core_clk.Y at 94.068 108.27 MX, is BUFx12_ASAP7_75t_SL on delaybuf_5_core_clk.Y at 94.068 108.27 MX), ...
 
@@ -164,6 +189,9 @@ Not done here:
   routed ECO, which runs 2 and 3 could not finish.
 - The ECO is redone on every ``make signoff``, since the stage has no content
   stamp.
-- ``make signoff`` with the ECO in it has not yet run from a clean checkout.
-  Run 4 is ``make eco-stage`` on the clean checkout's database, with the
-  parasitics that the first whole sign-off run had extracted from it.
+- ``make signoff`` with the ECO in it ran in a clean checkout at commit
+  ``7d309af``, that is with run 7's script, keeping the earlier stages by
+  their content keys (``runs/make_signoff.rst``, second run). Run 9's
+  script has run only in the workspace. Every run here is ``make eco-stage``
+  on the clean checkout's database, with the parasitics that the first whole
+  sign-off run had extracted from it.

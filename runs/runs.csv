@@ -26,3 +26,5 @@ eco_run4_vt_swaps,eco,28.0,,0.8,,1,11236
 signoff_eco_run4,signoff,28.0,,0.3,,0,11236
 eco_run7_clock_swaps,eco,28.0,,0.8,,1,11236
 signoff_eco_run7,signoff,28.0,,0.3,,0,11236
+eco_run9_capture_clock,eco,28.0,,3.9,,1,11236
+signoff_eco_run9,signoff,28.0,,4.5,,0,11236

@@ -7,10 +7,10 @@ rayl,core_area_um2,26244
 rayl,die_area_um2,27662.3
 rayl,excepted_endpoints,8
 rayl,exceptions,6
-rayl,hold_slack_ns,0.000287
+rayl,hold_slack_ns,0.004476
 rayl,max_delays_ns,11
 rayl,period_ns,1
-rayl,power_mw,63.0619
+rayl,power_mw,63.0633
 rayl,setup_slack_ns,0.02801
 rayl,synth_cells,75906
 rayl,timed_endpoints,42670

@@ -175,38 +175,40 @@ Third whole run: the ECO layout
 -------------------------------
 
 Run: ``signoff run signoff/rayl.toml --record`` from the project's workspace,
-10 threads, on the timing ECO's layout (``runs/eco.rst``, run 7: Vt swaps on
+10 threads, on the timing ECO's layout (``runs/eco.rst``, run 9: Vt swaps on
 the clean checkout's routed database, with no change to placement or wiring),
-with the ``[[retimed]]`` entries of ``runs/rtl_registers.rst``. The hold and
-slew rows were taken out of ``signoff/pending`` before the run, after a first
-run on the ECO layout had reported that nothing failed under them. Verdict::
+with the ``[[retimed]]`` entries of ``runs/rtl_registers.rst`` and the
+``[frozen]`` table. The hold and slew rows were taken out of
+``signoff/pending`` after a first run on the ECO layout had reported that
+nothing failed under them. Verdict::
 
-    SIGNOFF OPEN rayl (not signed off): 26 passed; open: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rayl (not signed off): 27 passed; open: rtl, goals; not applicable: antenna, rebuilt, levels, faults, record
 
 The changed lines::
 
-    PASS  electrical   13 of 13 items passed, 183 s
-    PASS  slack        36 of 36 items passed, 187 s
-    OPEN  rtl          5 of 6 items passed, 812 s
+    PASS  electrical   13 of 13 items passed, 170 s
+    PASS  slack        36 of 36 items passed, 174 s
+    PASS  frozen       24 of 24 items passed, 310 s
+    OPEN  rtl          5 of 6 items passed
 
 ==========================================  ==============================
 figure                                      value
 ==========================================  ==============================
-setup slack, func SS / TT / FF              +28.0 / +169.5 / +230.0 ps
+setup slack, func SS / TT / FF              +28.0 / +169.5 / +231.1 ps
 setup slack, shift SS / TT / FF             +5.363 / +5.547 / +5.633 ns
-hold slack, func and shift, SS / TT / FF    +23.0 / +12.3 / +0.3 ps
+hold slack, func and shift, SS / TT / FF    +23.4 / +14.8 / +4.5 ps
 worst slew, SS                              315.2 ps (limit 320), a scan-enable pin
-power (workload)                            63.06 mW (clock 8.01, leakage 1.44)
+power (workload)                            63.06 mW (clock 8.01, leakage 1.45)
 static IR drop                              0.92%, 6.45 mV
-clock skew, port skew, clock-pin slew       93.3 ps, 37.9 ps, 56.5 ps
+clock skew, port skew, clock-pin slew       93.3 ps, 38.0 ps, 56.5 ps
 wire length, router violations              421,922 um, 0
+ECO (frozen)                                99 cells resized, 0 added, moved or rerouted
 register next states against the RTL        453 of 10,247 differ (pending, tool row)
 ==========================================  ==============================
 
-The worst hold at every corner is ``hyp_data[88]`` into
-``u_range_scorer.g_acc[1].hyp_id[8]``, now through an input buffer in the R
-flavour. ``runs/signoff.csv`` holds this run's figures. An earlier run on the
-layout of ECO run 4, which has no clock swaps, gave the same verdict, with
-hold at +23.2, +12.7 and +0.3 ps and a clock skew of 96.0 ps. The other
-figures and notes are as in the first run. The drc windows and the router's
-one M2 marker are unchanged, since the wiring is the same.
+The worst FF hold is ``hyp_data[88]`` into
+``u_range_scorer.g_acc[1].hyp_id[8]``. ``runs/signoff.csv`` holds this run's
+figures. Earlier runs on the layouts of ECO runs 4 and 7, before the capture
+clock swaps, gave SIGNOFF OPEN with hold at FF of +0.3 ps. The other figures
+and notes are as in the first run. The drc windows and the router's one M2
+marker are unchanged, since the wiring is the same.
