@@ -189,9 +189,9 @@ Not done here:
   routed ECO, which runs 2 and 3 could not finish.
 - The ECO is redone on every ``make signoff``, since the stage has no content
   stamp.
-- ``make signoff`` with the ECO in it ran in a clean checkout at commit
-  ``7d309af``, that is with run 7's script, keeping the earlier stages by
-  their content keys (``runs/make_signoff.rst``, second run). Run 9's
-  script has run only in the workspace. Every run here is ``make eco-stage``
-  on the clean checkout's database, with the parasitics that the first whole
-  sign-off run had extracted from it.
+- ``make signoff`` with the ECO in it ran in a clean checkout at commits
+  ``7d309af`` (run 7's script) and ``ec56f7c`` (run 9's). Both times it kept
+  the earlier stages by their content keys and reproduced the workspace's
+  swap list and sign-off figures (``runs/make_signoff.rst``). It has not run
+  from an empty build folder since the ECO joined it. Every run here is
+  ``make eco-stage`` or ``make eco-only`` on the clean checkout's database.

@@ -86,3 +86,21 @@ Result: exit status 0.
   line for line.
 - ``clock-report`` PASS at SS and FF, and ``stage-slack``, ``vt-util``,
   ``scan-shift``, ``xstate`` and ``xstate-synth`` PASS.
+
+Third run: the final ECO script
+-------------------------------
+
+The same clone was moved on to commit ``ec56f7c``, which adds the capture
+clock swaps and the ``[frozen]`` table. ``make signoff`` was run again in the
+same way. It again kept every stage up to the GDS by its content key. Start
+01:51, ECO database 01:55, GDS 02:00, sign-off 02:00 to 02:17, own checks
+done 02:25 (UTC, 25 December 2026). Result: exit status 0.
+
+- ``signoff run``: ``SIGNOFF OPEN rayl (not signed off): 26 passed; open:
+  rtl, goals``, with frozen among the passes and lock N/A outside the
+  workspace. The figures in ``runs/signoff.csv`` match the workspace run
+  exactly (hold +4.5 ps at FF).
+- The ECO's list of changes matches the workspace run line for line.
+- ``clock-report`` (SS and FF), ``stage-slack``, ``vt-util``, ``scan-shift``,
+  ``xstate`` and ``xstate-synth``: PASS.
+
