@@ -9,10 +9,11 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
-# The first synthesis put 72,588 logic cells at TRI_II = 2 and 68,461 at 3,
-# so 3 is the nearer to 50,000 (run record "First synthesis: TRI_II and the
-# outline").
-TRI_II ?= 3
+# TRI_II is the RTL's parameter (3). The first synthesis put 72,588 logic
+# cells at TRI_II = 2 and 68,461 at 3, so 3 is the nearer to 50,000 (run
+# record "First synthesis: TRI_II and the outline"). Give TRI_II=2 here only
+# for a study in its own VARIANT.
+TRI_II ?=
 VARIANT ?= base
 
 WORK := $(CURDIR)/build/orfs

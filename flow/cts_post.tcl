@@ -6,6 +6,32 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The tree builder gives each tree's root net a non-default rule of double
+# spacing, and the root of a gated tree is the clock gate's own output. The
+# gate's GCLK pin (ICGx2) is an M1 shape that runs to within 27 nm of both
+# rails, so an M2 access to it can stand closer to the M2 rail than the
+# rule's 36 nm. The first full route left one such marker (VDD against
+# u_traversal.g_entry[17].u_gate.gated_clk at x 102.0, y 28.4 um) through 57
+# iterations (run record "Detailed route"). These nets run from the gate to
+# the first buffer of its tree, 0.27 to 3.7 um (median 0.7 um) in that
+# layout, where double spacing buys nothing, so they route at the default
+# rule. Trunks driven by tree buffers keep theirs.
+set rayl_ndr_cleared 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] == "NULL" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  if { [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+    $net setNonDefaultRule NULL
+    incr rayl_ndr_cleared
+  }
+}
+puts "rayl: default rule on $rayl_ndr_cleared clock-gate output nets"
+
 # Whether an instance is a clock buffer or inverter of the tree
 proc rayl_is_tree_cell { inst } {
   set name [[$inst getMaster] getName]

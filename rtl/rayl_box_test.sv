@@ -124,18 +124,20 @@ module rayl_box_test (
 
       // Stage 1 keeps one copy of the reciprocal for each child, so that each
       // register drives the two multipliers of one axis. Kept through synthesis.
-      logic [7:0] one_1;
-      logic [7:0] two_1;
+      logic [6:0] one_1;
+      logic [6:0] two_1;
       logic [7:0] neg_1;
       logic [3:0] exponent_1;
       logic [3:0] exponent_2;
+      logic [7:0] one_digits;
+      logic [7:0] two_digits;
 
       assign offset = 18'($signed(map_origin[16*a +: 16])) - 18'($signed(trav_word[16*a +: 16]));
 
       (* keep *)
       always_ff @(posedge stage_clk[1]) begin
-        one_1 <= booth_one[a];
-        two_1 <= booth_two[a];
+        one_1 <= booth_one[a][6:0];
+        two_1 <= booth_two[a][6:0];
         neg_1 <= booth_neg[a];
         exponent_1 <= trav_word[48+18*a+13 +: 4];
       end
@@ -143,6 +145,11 @@ module rayl_box_test (
       always_ff @(posedge stage_clk[2]) begin
         exponent_2 <= exponent_1;
       end
+
+      // The mantissa's leading 1 makes the top digit +1 in every reciprocal,
+      // so its one and two selects are constants rather than registers.
+      assign one_digits = {1'b1, one_1};
+      assign two_digits = {1'b0, two_1};
 
       for (genvar p = 0; p < 2; p++) begin : g_plane
         logic [16:0]        plane;
@@ -184,7 +191,7 @@ module rayl_box_test (
           logic [18:0] magnitude;
           logic [18:0] term;
 
-          assign magnitude = ({19{one_1[j]}} & {rel_1[17], rel_1}) | ({19{two_1[j]}} & {rel_1, 1'b0});
+          assign magnitude = ({19{one_digits[j]}} & {rel_1[17], rel_1}) | ({19{two_digits[j]}} & {rel_1, 1'b0});
           assign term = magnitude ^ {19{neg_1[j]}};
           assign row[j] = 32'({~term[18], term[17:0]}) << (2 * j);
           assign neg_spread[2*j] = neg_1[j];

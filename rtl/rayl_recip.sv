@@ -13,7 +13,7 @@ module rayl_recip (
   logic [29:0] product;
   logic [17:0] error_term;
   logic        valid_stage1;
-  logic [11:0] seed_stage1;
+  logic [10:0] seed_stage1;
   logic [17:0] error_stage1;
   logic [29:0] newton;
   logic [19:0] estimate;
@@ -167,7 +167,7 @@ module rayl_recip (
   );
 
   always_ff @(posedge stage1_clk) begin
-    seed_stage1 <= seed;
+    seed_stage1 <= seed[10:0];
     error_stage1 <= error_term;
   end
 
@@ -176,7 +176,9 @@ module rayl_recip (
   end
 
   // stage 2: y0 * error, clamped
-  assign newton = seed_stage1 * error_stage1;
+  // Every seed lies in [2048, 4096), so bit 11 is a constant 1 rather than a
+  // register.
+  assign newton = {1'b1, seed_stage1} * error_stage1;
   assign estimate = 20'(newton >> 12);
 
   rayl_clock_gate u_stage2_gate (

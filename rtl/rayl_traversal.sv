@@ -108,7 +108,7 @@ module rayl_traversal
   logic [SLOTS-1:0]        slot_complete;
   logic [SLOTS-1:0]        slot_overflow;
   logic [SLOTS-1:0]        cur_valid;
-  logic [7:0]              cur_index [SLOTS];
+  logic [SLOTS-1:0][7:0]   cur_index;
   logic [SLOTS-1:0]        top_leaf;
   logic [1:0]              slot_tag [SLOTS];
   logic [47:0]             tag_origin [4];
@@ -152,7 +152,7 @@ module rayl_traversal
   logic                    box_issue_top_leaf;
 
   // box pipeline, stage k holding the step issued k cycles earlier
-  logic                    ctx_valid [1:BOX_LAST];
+  logic [BOX_LAST:1]       ctx_valid;
   logic                    ctx1_clk;
   logic [4:0]              ctx1_slot;
   logic                    ctx1_test;
@@ -203,10 +203,10 @@ module rayl_traversal
   logic [LEAF_ENTRIES-1:0] entry_last;
   logic [4:0]              entry_slot [LEAF_ENTRIES];
   logic [1:0]              entry_tag [LEAF_ENTRIES];
-  logic [7:0]              entry_index [LEAF_ENTRIES];
-  logic [1:0]              entry_count [LEAF_ENTRIES];
-  logic [9:0]              entry_second [LEAF_ENTRIES];
-  logic                    entry_age [LEAF_ENTRIES][LEAF_ENTRIES];
+  logic [LEAF_ENTRIES-1:0][7:0] entry_index;
+  logic [LEAF_ENTRIES-1:0][1:0] entry_count;
+  logic [LEAF_ENTRIES-1:0][9:0] entry_second;
+  logic [LEAF_ENTRIES-1:0][LEAF_ENTRIES-1:0] entry_age;
   logic                    entry_older [LEAF_ENTRIES][LEAF_ENTRIES];
   logic [LEAF_ENTRIES-1:0] entry_free;
   logic [LEAF_ENTRIES-1:0] entry_write;
@@ -239,8 +239,8 @@ module rayl_traversal
   logic                    tri_issue_last;
   logic [TRACK_BITS-1:0]   tri_issue_track;
   logic [TRI_LATENCY:1]    tri_pending;
-  logic                    track_last [1:TRACK_LAST];
-  logic [TRACK_BITS-1:0]   track_payload [1:TRACK_LAST];
+  logic [TRACK_LAST:1]     track_last;
+  logic [TRACK_LAST:1][TRACK_BITS-1:0] track_payload;
   logic                    track_more;
   logic [4:0]              track_slot;
   logic [ENTRY_BITS-1:0]   track_entry;

@@ -403,6 +403,7 @@ module rayl_tri_test #(
     pair_t       rows;
     logic [35:0] sum;
     logic [35:0] carry;
+    logic [WIDTH-1:0] carry_bits;
 
     rayl_clock_gate u_operand_gate (
       .clk         (clk),
@@ -426,10 +427,29 @@ module rayl_tri_test #(
       .gated_clk   (rows_clk)
     );
 
-    always_ff @(posedge rows_clk) begin
-      sum <= 36'(rows[0][WIDTH-1:0]);
-      carry <= 36'(rows[1][WIDTH-1:0]);
+    // In a six-digit lane the Booth sign constant sets bits 30:29 of the sum
+    // row whatever the operands, so those two bits are not registered.
+    if (DIGITS == 6) begin : g_short
+      logic [28:0] sum_bits;
+
+      always_ff @(posedge rows_clk) begin
+        sum_bits <= rows[0][28:0];
+        carry_bits <= rows[1][WIDTH-1:0];
+      end
+
+      assign sum = 36'({2'b11, sum_bits});
+    end else begin : g_long
+      logic [WIDTH-1:0] sum_bits;
+
+      always_ff @(posedge rows_clk) begin
+        sum_bits <= rows[0][WIDTH-1:0];
+        carry_bits <= rows[1][WIDTH-1:0];
+      end
+
+      assign sum = 36'(sum_bits);
     end
+
+    assign carry = 36'(carry_bits);
   end
 
   // Cross products: two lanes added, rounded to nearest even

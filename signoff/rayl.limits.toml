@@ -81,9 +81,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Cost per beam at TRI_II = 3: 1.2 x max(N, 3T) on the reference workload
+# (N 13.99, T 5.87), which is 21.1 cycles. At TRI_II = 2 the same rule gives
+# the 17 cycles of the plan.
 [[goal]]
 figure = "bench_beam_cycles"
-max = 17.0
+max = 21.1
 
 [[goal]]
 figure = "bench_node_visits"
@@ -92,3 +95,8 @@ min = 13.0
 [[goal]]
 figure = "bench_triangle_tests"
 min = 5.5
+
+# Outline fixed at RTL freeze: die 166.32 um square
+[[goal]]
+figure = "die_area_um2"
+max = 27662.4

@@ -73,26 +73,6 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers sit at word addresses, so the byte offset within a word is ignored"
 
-# Registers that synthesis moved, removed or renamed (synthesis log lines in
-# the run record "Register proofs against the RTL")
-[[retimed]]
-registers = ["u_box_test.g_child[*].g_axis[*].one_1[7]"]
-reason = "the top Booth digit of every reciprocal is a single positive row, so opt_dff ties one_1[7] to 1 and removes the flip-flop"
-
-[[retimed]]
-registers = ["u_tri_test.g_lane[0].sum[29]", "u_tri_test.g_lane[0].sum[30]", "u_tri_test.g_lane[1].sum[29]",
-  "u_tri_test.g_lane[1].sum[30]", "u_tri_test.g_lane[2].sum[29]", "u_tri_test.g_lane[2].sum[30]"]
-reason = "in the three six-digit lanes the Booth sign constant holds sum[30:29] at 1, so opt_dff removes those flip-flops"
-
-[[retimed]]
-registers = ["u_beam_setup.u_recip.seed_stage1", "u_beam_setup.u_recip.error_stage1",
-  "u_tri_test.u_recip.seed_stage1", "u_tri_test.u_recip.error_stage1"]
-reason = "memory_dff moves the mantissa register ahead of each seed table into the table's read port, so the seed is registered a stage early as seed[10:0], and seed_stage1[11] is always 1 and removed"
-
-[[retimed]]
-registers = ["u_traversal.cur_index", "u_traversal.entry_index", "u_traversal.entry_count", "u_traversal.entry_second"]
-reason = "opt_mem_widen packs these arrays into wider words before memory_map, which names each flip-flop by word and bit, so the netlist's entry_index[1][0] is bit 0 of entry 4 and pairing by name fails"
-
 # The timing ECO swaps Vt flavours only. The clock tree is left out, since its
 # clock step swaps clock buffers and gates on purpose.
 [frozen]
