@@ -38,7 +38,8 @@
       "+test=backpressure +seed=3",
       "+test=limits",
       "+test=reconfig +seed=4",
-      "+test=registers"
+      "+test=registers",
+      "+test=launch"
     ]
   },
   "spec": "doc/specification.rst",

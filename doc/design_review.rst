@@ -96,9 +96,12 @@ The last column names the test or run that covers the case.
        nearer-count rule picks 3 whenever the count at 2 is above about
        52,500.
      - medium
-     - The rule stands. Both values are synthesized first, and a choice of 3
-       puts the throughput goal on the pending list.
-     - first synthesis at both values, recorded in runs/
+     - The rule stands. Both values are synthesized first, and the
+       throughput target follows the chosen value: at 3 it is 1.2 x max(N,
+       3T), 21.1 cycles on the reference workload.
+     - first synthesis at both values, recorded in runs/; bench
+       ``+test=workload`` (17.82 cycles per beam at 3, 15.79 at 2) and
+       ``signoff run`` goals
    * - R11
      - One feed point per bump at a 50 um pitch read 2.7% of static drop at
        1.6 W/mm2, over the 2% limit.

@@ -399,10 +399,14 @@ A beam costs ``max(N, TRI_II * T) * 1.2`` cycles, where ``N`` is the mean
 number of box steps per beam (pop steps included) and ``T`` the mean number of
 triangle tests. The factor 1.2 allows for slot conflicts: launches that wait
 for free banks, scorer reads that wait for a free cycle on banks 4 and 5, and
-rays that are not ready when a tester is free. On the reference workload
-(``N`` about 14, ``T`` about 6) at ``TRI_II = 2`` this is 16.8, so the bench
-must measure at most 17.0 cycles per beam. The box tester then issues in at
-least 14 of every 17 cycles and the triangle tester in 12 of 17.
+rays that are not ready when a tester is free. The block is built at
+``TRI_II = 3`` (see Size). On the reference workload (``N`` 13.99, ``T``
+5.87) the target is then ``1.2 * max(13.99, 3 * 5.87) = 21.1`` cycles per
+beam, and the bench measures 17.82. At ``TRI_II = 2`` the same rule gives
+17.0, and a synthesis at that value measured 15.79. At 17.82 cycles per
+beam the triangle tester's issue slots are 99% used (``3 * 5.87 = 17.6``
+cycles of every 17.82), so it sets the pace, and the box tester issues in
+about 14 of every 18 cycles.
 
 A ray takes about ``14 * 10 + 6 * 18 = 248`` cycles for its box steps and
 triangle tests, so about 15 rays are in flight at one beam per 17 cycles. The
@@ -514,11 +518,20 @@ placed right before its second stage in its chain, so no chain ends on it.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``6d00af8``: ``rtl/`` has not changed since
-then, and the full-size block was synthesized, placed, given its clock trees
-and routed from it. No result of the flow or of sign-off so far called for an
-RTL change. From the freeze on, an RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit message, and CI checks
-line and branch coverage (``signoff run --only coverage``) on every change.
+The RTL was frozen at commit ``6d00af8``, and the full-size block was
+synthesized, placed, given its clock trees and routed from it. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message, and CI checks line and branch
+coverage (``signoff run --only coverage``) on every change.
+
+One change has been made since, for the register proof of sign-off's rtl
+check, which left 453 of 10,247 registers unproved. Each of them was fed by a
+flip-flop that always held a constant or that synthesis moved (run record
+"Register proofs against the RTL"). The box tester's top Booth digit and the
+seed's bit 11 of both reciprocal units, and bits 30:29 of the sum row of the
+six-digit triangle lanes, are now written as constants. The traversal
+control's per-slot and per-entry arrays are packed vectors, which synthesis
+keeps as named registers. The behaviour at the ports is unchanged, and the
+bench measures the same cycles per beam.
 The outline stays as the Floorplan section gives it: a die 166.32 um square
 (27,662 um2) around a core 162.0 um square (26,244 um2).

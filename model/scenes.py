@@ -550,6 +550,47 @@ def leaf_chain():
     return scene
 
 
+# launches against a busy box tester
+
+LAUNCH_CHAIN = 80
+
+
+def launch():
+    """A chain of inner nodes with one box, no triangles. Child 0 of each node
+    but the last is the next node and child 1 is empty, so a ray that enters
+    the box takes one box step per node and nothing else. The ten beams fan out along +x.
+    The first hypothesis looks along +x, so its ten rays each take 80 box
+    steps, and the others look along -x, so their rays miss the root's child
+    and end after one step."""
+    origin = (-8192, -8192, -8192)
+    scale = 5
+    qmin, qmax = bvh.quantize((1024, -2048, -1024), (4096, 2048, 1024), origin, scale)
+    image = MapImage()
+    for node in range(LAUNCH_CHAIN - 1):
+        image.write(0, node, bvh.child_record(qmin, qmax, node + 1, 0))
+    image.write(0, LAUNCH_CHAIN - 1, 0)
+    rng = np.random.default_rng(47)
+    for i in range(10):
+        azimuth = math.radians(-13.5 + 3.0 * i)
+        elevation = math.radians(rng.uniform(-4.0, 4.0))
+        direction = unit_q14((math.cos(azimuth) * math.cos(elevation),
+                              math.sin(azimuth) * math.cos(elevation), math.sin(elevation)))
+        image.write(2, i, pack_beam(direction, int(rng.integers(500, 4000))))
+    for i in range(64):
+        image.write(3, i, 2500 + 97 * i)
+    config = Config(origin, scale, 9, 6)
+    hyps = [pack_hyp((0, 0, 0), 16384, 0, 0xB00),
+            pack_hyp((0, 0, 0), -16384, 0, 0xB01),
+            pack_hyp((-300, 200, 50), q14(math.cos(math.radians(170.0))),
+                     q14(math.sin(math.radians(170.0))), 0xB02)]
+    scene = Scene("launch", image, config, hyps)
+    steps = [[ray.box_steps for ray in run_hypothesis(image, config, hyp, keep_rays=True).rays]
+             for hyp in hyps]
+    if steps[0] != [LAUNCH_CHAIN] * 10 or any(s != [1] * 10 for s in steps[1:]):
+        raise RuntimeError(f"launch rays take {steps} box steps")
+    return scene
+
+
 SCENES = {
     "reference": reference,
     "single_beam": single_beam,
@@ -564,6 +605,7 @@ SCENES = {
     "reconfig": reconfig,
     "edges": edges,
     "leaf_chain": leaf_chain,
+    "launch": launch,
 }
 
 

@@ -28,9 +28,34 @@ It is a gated clock wire against the M2 supply rail. Antenna checks after the
 route found 0 net and 0 pin violations. Wire length 421,922 um (M2 111,796,
 M3 192,136, M4 70,921, M5 33,413, M6 12,381, M7 1,275 um), 789,817 vias.
 
-Cause of the time: the single violation. Fix for the next route: end the
-detailed router after ten iterations (``DETAILED_ROUTE_END_ITERATION``) and
-clear what is left in the ECO stage. This was not done in this run.
+Cause of the time: the single violation.
+
+Cause of the violation
+~~~~~~~~~~~~~~~~~~~~~~
+
+We read the routed database (``5_route.odb``) at the marker. The net is the
+output of the clock gate ``u_traversal.g_entry[17].u_gate.u_icg``
+(ICGx2, placed at x 100.872, y 28.350 um, orientation MX), and it runs 1 um
+or so to the first buffer of its gated tree. The tree builder gives the root
+net of every tree a non-default rule, and the root of a gated tree is the
+gate's own output::
+
+    net u_traversal.g_entry\[17\].u_gate.gated_clk sigtype CLOCK
+    ndr name CTS_NDR_61
+      M2 w 18 s 36 (layer min w 18 s 18)
+    GCLK M1 990 27 1008 243     (pin shape in the cell, nm)
+
+The rule asks 36 nm of M2 spacing. The GCLK pin is an M1 bar that runs to
+within 27 nm of both rails, and the router's M2 access wire stood 27 nm from
+the M2 VDD rail, which meets the layer's 18 nm but not the rule's 36. In all,
+182 nets driven by clock gates carried the rule, 0.27 to 3.7 um long (median
+0.7 um) by their pins' bounding boxes, where double spacing buys nothing.
+
+Fix, in the clock-tree stage (``flow/cts_post.tcl``): nets driven by a clock
+gate go back to the default rule after the tree is built. Trunks driven by
+tree buffers keep theirs. The detailed router also ends at iteration 20
+(``DETAILED_ROUTE_END_ITERATION`` in ``flow/route.mk``), because iterations 6
+to 60 changed nothing here. The route with the fix is the next section.
 
 Final stage and GDS
 -------------------

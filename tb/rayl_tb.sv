@@ -34,6 +34,7 @@ module rayl_tb;
   localparam int HYP_WORDS = 256;
 
   localparam int PROBE_STEP = 18;
+  localparam int LAUNCH_DELAY = 200;
   localparam int MAX_TRI_II = 3;
 
   // ports
@@ -1529,6 +1530,76 @@ module rayl_tb;
     expect_reg(CTRL, 32'h0, "CTRL after clear");
   endtask
 
+  // The first hypothesis of the launch scene keeps ten rays on 80 box steps
+  // each, one box issue per cycle, so every cycle has a bank-3 write. Each ray
+  // of a later hypothesis can then launch only into the write cycle of a box
+  // issue held back for it, and takes one box step of its own. Either costs
+  // the ten rays exactly one cycle, so the long hypothesis scores exactly one
+  // cycle later per launch and per extra box step.
+  task automatic test_launch();
+    int s;
+    int beams;
+    int accepted;
+    int scored;
+    int span;
+    int latency [3];
+    int visits [3];
+    int expected;
+    logic [31:0] perf_start [6];
+    logic [31:0] perf_end [6];
+    s = scene("launch");
+    beams = scene_beams[s];
+    if (scene_hyp_count[s] != 3 || beams != 10)
+      abort("launch scene is not three hypotheses of ten beams");
+    start_scene(s);
+
+    // the long hypothesis alone, then with one and two short ones behind it
+    for (int k = 0; k < 3; k++) begin
+      read_perf(perf_start);
+      scored = scores_taken;
+      offer(s, 0, 1);
+      while (pend_q.size() == 0)
+        @(negedge core_clk);
+      accepted = pend_q[0].accept_cycle;
+
+      // Ten launches need far less than this even if each waits the ten
+      // cycles that the hold allows, so the ten rays are all stepping by then.
+      cycles(LAUNCH_DELAY);
+      if (k > 0)
+        offer(s, 1, k);
+      while (scores_taken == scored)
+        @(negedge core_clk);
+      latency[k] = last_score_cycle - accepted;
+
+      wait_idle_ports(5000, $sformatf("launch with %0d short hypotheses", k));
+      span = last_score_cycle - accepted;
+      wait_status(STATUS_IDLE, STATUS_IDLE, "launch");
+      read_perf(perf_end);
+      visits[k] = int'(perf_end[1] - perf_start[1]);
+      if (k == 2) begin
+        check_perf(s, perf_start, perf_end, 3, span);
+      end else begin
+        if (perf_end[0] - perf_start[0] !== beams * (k + 1))
+          fail($sformatf("launch: PERF_BEAMS rose by %0d with %0d short hypotheses",
+                         perf_end[0] - perf_start[0], k));
+        if (perf_end[3] - perf_start[3] !== span)
+          fail($sformatf("launch: PERF_BUSY_CYCLES rose by %0d over %0d cycles",
+                         perf_end[3] - perf_start[3], span));
+      end
+    end
+
+    $display("launch: long hypothesis scored %0d, %0d and %0d cycles after its handshake",
+             latency[0], latency[1], latency[2]);
+    for (int k = 1; k < 3; k++) begin
+      expected = latency[0] + k * beams + visits[k] - visits[0];
+      if (latency[k] != expected)
+        fail({$sformatf("launch: with %0d short hypotheses behind it, the long one scored %0d cycles", k,
+                        latency[k]),
+              $sformatf(" after its handshake, expected %0d (%0d alone, %0d launches, %0d box steps)",
+                        expected, latency[0], k * beams, visits[k] - visits[0])});
+    end
+  endtask
+
   // main
 
   initial begin : main
@@ -1549,6 +1620,7 @@ module rayl_tb;
       "limits": test_limits();
       "reconfig": test_reconfig();
       "registers": test_registers();
+      "launch": test_launch();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     cycles(10);
