@@ -106,9 +106,13 @@ port                   dir    bits  meaning
 Reciprocal
 ----------
 
-``rayl_recip``: ``clk``, ``scan_en``, ``valid_in``, ``mant_in[17:0]``,
-``recip_out[17:0]``. The result follows the input by two cycles, and a new
-input is taken every cycle. ``valid_in`` only enables the clock gates.
+``rayl_recip``: ``clk``, ``scan_en``, ``mant_clk``, ``mant_next[17:0]``,
+``valid_in``, ``mant_in[17:0]``, ``recip_out[17:0]``. The result follows the
+input by two cycles, and a new input is taken every cycle. ``valid_in`` only
+enables the clock gates. The parent's mantissa register drives ``mant_in``,
+and its next value and clock go to ``mant_next`` and ``mant_clk``. The seed is
+looked up from ``mant_next`` and registered with the mantissa, so the table
+lies in the stage before the reciprocal's first.
 
 Beam setup
 ----------

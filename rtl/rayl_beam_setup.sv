@@ -402,6 +402,8 @@ module rayl_beam_setup (
   rayl_recip u_recip (
     .clk       (clk),
     .scan_en   (scan_en),
+    .mant_clk  (p3_clk),
+    .mant_next ({normalized, 2'b00}),
     .valid_in  (inject),
     .mant_in   (p3_mantissa),
     .recip_out (recip)

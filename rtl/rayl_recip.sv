@@ -1,15 +1,21 @@
 // Reciprocal of a normalized 18-bit mantissa: a 128-entry seed table and one
 // Newton step, two pipeline stages. The input is in [1, 2) as Q1.17 and the
-// result is 2**17 / input, clamped to [2**16, 2**17).
+// result is 2**17 / input, clamped to [2**16, 2**17). The seed is looked up
+// from the mantissa's next value and registered on the clock that loads the
+// mantissa (mant_clk), so the table sits ahead of the mantissa register and
+// stage 1 holds only the first product.
 module rayl_recip (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        mant_clk,
+  input  logic [17:0] mant_next,
   input  logic        valid_in,
   input  logic [17:0] mant_in,
   output logic [17:0] recip_out
 );
 
   logic [11:0] seed;
+  logic [10:0] seed_early;
   logic [29:0] product;
   logic [17:0] error_term;
   logic        valid_stage1;
@@ -22,7 +28,7 @@ module rayl_recip (
 
   // seed table, round(4096 / interval midpoint)
   always_comb begin
-    case (mant_in[16:10])
+    case (mant_next[16:10])
       7'd0: seed = 12'd4080;
       7'd1: seed = 12'd4049;
       7'd2: seed = 12'd4018;
@@ -155,8 +161,14 @@ module rayl_recip (
     endcase
   end
 
+  // Every seed lies in [2048, 4096), so bit 11 is a constant 1 rather than a
+  // register.
+  always_ff @(posedge mant_clk) begin
+    seed_early <= seed[10:0];
+  end
+
   // stage 1: error term 2 - x * y0
-  assign product = mant_in * seed;
+  assign product = mant_in * {1'b1, seed_early};
   assign error_term = 18'((31'h4000_0000 - {1'b0, product}) >> 12);
 
   rayl_clock_gate u_stage1_gate (
@@ -167,7 +179,7 @@ module rayl_recip (
   );
 
   always_ff @(posedge stage1_clk) begin
-    seed_stage1 <= seed[10:0];
+    seed_stage1 <= seed_early;
     error_stage1 <= error_term;
   end
 
@@ -176,8 +188,6 @@ module rayl_recip (
   end
 
   // stage 2: y0 * error, clamped
-  // Every seed lies in [2048, 4096), so bit 11 is a constant 1 rather than a
-  // register.
   assign newton = {1'b1, seed_stage1} * error_stage1;
   assign estimate = 20'(newton >> 12);
 

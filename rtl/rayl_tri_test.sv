@@ -762,6 +762,8 @@ module rayl_tri_test #(
   rayl_recip u_recip (
     .clk       (clk),
     .scan_en   (scan_en),
+    .mant_clk  (stage_clk[10]),
+    .mant_next (normalized[29:12]),
     .valid_in  (stage_valid[11]),
     .mant_in   (mantissa_10),
     .recip_out (reciprocal)
