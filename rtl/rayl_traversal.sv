@@ -206,7 +206,7 @@ module rayl_traversal
   logic [LEAF_ENTRIES-1:0][7:0] entry_index;
   logic [LEAF_ENTRIES-1:0][1:0] entry_count;
   logic [LEAF_ENTRIES-1:0][9:0] entry_second;
-  logic [LEAF_ENTRIES-1:0][LEAF_ENTRIES-1:0] entry_age;
+  logic [LEAF_ENTRIES*LEAF_ENTRIES-1:0] entry_age;
   logic                    entry_older [LEAF_ENTRIES][LEAF_ENTRIES];
   logic [LEAF_ENTRIES-1:0] entry_free;
   logic [LEAF_ENTRIES-1:0] entry_write;
@@ -718,9 +718,9 @@ module rayl_traversal
     for (int i = 1; i < LEAF_ENTRIES; i++) begin
       for (int j = 0; j < i; j++) begin
         if (entry_write[i]) begin
-          entry_age[i][j] <= 1'b0;
+          entry_age[LEAF_ENTRIES*i+j] <= 1'b0;
         end else if (entry_write[j]) begin
-          entry_age[i][j] <= 1'b1;
+          entry_age[LEAF_ENTRIES*i+j] <= 1'b1;
         end
       end
     end
@@ -730,9 +730,9 @@ module rayl_traversal
     for (int i = 0; i < LEAF_ENTRIES; i++) begin
       for (int j = 0; j < LEAF_ENTRIES; j++) begin
         if (j < i) begin
-          entry_older[i][j] = entry_age[i][j];
+          entry_older[i][j] = entry_age[LEAF_ENTRIES*i+j];
         end else if (j > i) begin
-          entry_older[i][j] = ~entry_age[j][i];
+          entry_older[i][j] = ~entry_age[LEAF_ENTRIES*j+i];
         end else begin
           entry_older[i][j] = 1'b0;
         end

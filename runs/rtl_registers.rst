@@ -76,3 +76,49 @@ A trial that also listed the four readers ``det_early[30:29]`` and
 10,186 registers and found 0 differences in 64 random runs of 20,000 cycles.
 Synthesis did not move those readers, so the entry was not adopted. The miss
 stands in ``signoff/pending`` as a tool row.
+
+RTL change after freeze
+-----------------------
+
+The causes above lie in the RTL, so they are now fixed there, and the
+``[[retimed]]`` entries are gone:
+
+- The box tester's ``one_1[7]`` and ``two_1[7]`` are the constants 1 and 0,
+  since a normalized mantissa's top Booth digit is always +1. Only bits 6:0
+  are registered.
+- In the six-digit triangle lanes, bits 30:29 of the sum row are the
+  constant 1, and only bits 28:0 are registered. Bits above the lane's width
+  are no longer registered either.
+- The reciprocal units look the seed up from the mantissa's next value and
+  register it (``seed_early``) on the clock that loads the mantissa, which is
+  where ``memory_dff`` had put it. Bit 11 of the seed is the constant 1.
+- Traversal control's per-slot and per-entry arrays (``cur_index``,
+  ``entry_index``, ``entry_count``, ``entry_second``, ``entry_age``,
+  ``ctx_valid``, ``track_last``, ``track_payload``) are packed vectors, so
+  that Yosys keeps them as registers with their own names.
+- Synthesis runs with ``-nordff``, so that no register is folded into a
+  table's read port.
+
+A first version kept the seed register in stage 1 behind ``-nordff``. Its
+clock-tree stage showed stage 1 of both reciprocal units up to 27.6 ps short
+at the slow corner (24 endpoints, for example
+``u_tri_test.u_recip.error_stage1[9]``), so the seed lookup went ahead of the
+mantissa register as above.
+
+``scripts/synth_replay.sh`` runs Yosys's coarse passes with the flow's
+options and lists what happens to registers. On the changed RTL::
+
+    synth_replay: 0 constant-1 bits, 30 constant-0 bits, 0 widened memories, 0 read-port registers
+
+The 30 constant-0 bits are the low bit of carry rows, which the carry-save
+shift leaves 0 (box tester ``carry_2[0]``, triangle lanes ``carry_bits[0]``,
+``u_x_carry_8[0]``, ``product_carry_13[0]``, beam setup ``carry_1[0]``), the
+``negate`` registers of triangle lanes 3 and 5, beam setup's
+``p3_mantissa[1:0]`` and traversal's ``stack_write_word[45:43]``. They are
+still written as registers in the RTL. The check pairs them, since it starts
+them at 0 as synthesis ties them, but they are listed here as flip-flops that
+do no work.
+
+Bench (13 of 13), coverage (99.66% of lines, 98.70% of branches) and mutants
+(28 of 30, control 19 of 20) pass on the changed RTL, with 17.82 cycles per
+beam as before.
