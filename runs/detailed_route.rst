@@ -55,7 +55,35 @@ Fix, in the clock-tree stage (``flow/cts_post.tcl``): nets driven by a clock
 gate go back to the default rule after the tree is built. Trunks driven by
 tree buffers keep theirs. The detailed router also ends at iteration 20
 (``DETAILED_ROUTE_END_ITERATION`` in ``flow/route.mk``), because iterations 6
-to 60 changed nothing here. The route with the fix is the next section.
+to 60 changed nothing here.
+
+Route with the fix
+~~~~~~~~~~~~~~~~~~
+
+Run: ``make signoff`` from an empty build folder at commit ``0c421a4``
+(``runs/make_signoff.rst``, fourth run), eight threads. The clock-tree stage
+printed ``rayl: default rule on 182 clock-gate output nets``. Global route
+left no overflow (M2 38.2%, M3 41.3% used). The detailed router reached 0
+violations in its fourth optimization iteration::
+
+    iter 0: 20168   iter 1: 2801   iter 2: 1910   iter 3: 38   iter 4: 0
+
+================================  ==================  ==================
+figure                            first full route    with the fix
+================================  ==================  ==================
+router violations at the end      1 (M2 spacing)      0
+iterations                        61                  5
+detailed route elapsed            3 h 02 min          1 h 09 min
+peak memory                       28 GB               28.9 GB
+wire length                       421,922 um          415,803 um
+vias                              789,817             777,817
+antenna, nets and pins            0 and 0             0 and 0
+================================  ==================  ==================
+
+Both routes come from different netlists (the RTL change after freeze), so
+the count of markers is not a controlled comparison. The cause is gone by
+construction, though, since no clock-gate output carries the double-spacing
+rule any more.
 
 Final stage and GDS
 -------------------

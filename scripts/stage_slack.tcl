@@ -58,9 +58,9 @@ set tri_table {
   {wb_slot|wb_dist|wb_tri_id|wb_nearer|ring_read}                    16
 }
 
-# Synthesis maps the seed table as a ROM with a registered read, so the seed
-# itself is loaded in stage 10 beside mantissa_10.
-lappend tri_table {u_recip\.seed} 10
+# The seed is looked up from the next mantissa and loaded in stage 10 beside
+# mantissa_10.
+lappend tri_table {u_recip\.seed_early} 10
 
 # The multiplier lanes are shared: a lane's operand and row registers are
 # loaded in every stage that the schedule gives the lane, so they count in
@@ -70,7 +70,7 @@ set tri_table_ii(2) {
   {det_late|u_late|v_late|tn_late}                                   7
   {g_magnitude\.magnitude_8}                                         8
   {g_lane\[\d+\]\.(?:a|b|negate|u_operand_gate\.u_icg)}              {2 5}
-  {g_lane\[\d+\]\.(?:sum|carry|u_rows_gate\.u_icg)}                  {3 6}
+  {g_lane\[\d+\]\.(?:sum|carry|g_short\.sum_bits|g_long\.sum_bits|carry_bits|u_rows_gate\.u_icg)} {3 6}
 }
 set tri_table_ii(3) {
   {g_cross\[[0-3]\]\.(?:quotient|round_up)}                          4
@@ -80,9 +80,9 @@ set tri_table_ii(3) {
   {det_early|g_schedule\.(?:u_x_sum_8|u_x_carry_8)}                  8
   {det_late|u_late|v_late|tn_late}                                   9
   {g_lane\[[0125]\]\.(?:a|b|negate|u_operand_gate\.u_icg)}           {2 6 7}
-  {g_lane\[[0125]\]\.(?:sum|carry|u_rows_gate\.u_icg)}               {3 7 8}
+  {g_lane\[[0125]\]\.(?:sum|carry|g_short\.sum_bits|g_long\.sum_bits|carry_bits|u_rows_gate\.u_icg)} {3 7 8}
   {g_lane\[[3467]\]\.(?:a|b|negate|u_operand_gate\.u_icg)}           {2 3 7}
-  {g_lane\[[3467]\]\.(?:sum|carry|u_rows_gate\.u_icg)}               {3 4 8}
+  {g_lane\[[3467]\]\.(?:sum|carry|g_short\.sum_bits|g_long\.sum_bits|carry_bits|u_rows_gate\.u_icg)} {3 4 8}
 }
 
 # Database
@@ -236,20 +236,60 @@ if { [catch {
   } else {
     error "PARASITICS is $parasitics, neither spef nor placement"
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 } message] } {
   rayl_fail [concat $problems [list "timing can't be read: $message"]]
 }
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
   rayl_fail [concat $problems [list "no parasitic annotation count"]]
 }
-set nets [llength [[ord::get_db_block] getNets]]
-if { $unannotated > 0.01 * $nets } {
-  lappend problems "$unannotated of $nets nets carry no parasitics"
+
+# Unannotated drivers with a load. The tree builder's dummy loads, unused
+# macro outputs and unread inputs drive nothing, so they have no net to
+# annotate.
+set output_nets [dict create]
+foreach port [all_outputs] {
+  dict set output_nets [get_full_name $port] 1
+}
+set listed 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+  if { [regexp {^Found } $line] || [string trim $line] eq "" } {
+    continue
+  }
+  set name [string trim $line]
+  incr listed
+  set pins [get_pins -quiet $name]
+  if { [llength $pins] > 0 } {
+    set net [get_nets -quiet -of_objects $pins]
+  } elseif { [llength [get_ports -quiet $name]] > 0 } {
+    set net [get_nets -quiet $name]
+  } else {
+    lappend problems "unannotated driver $name is neither a pin nor a port"
+    continue
+  }
+  if { [llength $net] == 0 || [catch { get_full_name $net }] } {
+    continue
+  }
+  set has_load [dict exists $output_nets [get_full_name $net]]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if { [get_property $pin direction] eq "input" } {
+      set has_load 1
+    }
+  }
+  if { $has_load } {
+    lappend loaded $name
+  }
+}
+if { $listed < $unannotated } {
+  lappend problems "$unannotated unannotated drivers counted, $listed listed"
+}
+if { [llength $loaded] > 0 } {
+  lappend problems "[llength $loaded] drivers with a load carry no parasitics, such as [lrange $loaded 0 4]"
 }
 
 puts "database $database, TRI_II = $tri_ii"
-puts "slow corner, mode func, parasitics: $source ($unannotated drivers unannotated)"
+puts "slow corner, mode func, parasitics: $source ($unannotated drivers unannotated, [llength $loaded] of them with a load)"
 
 # Worst path into each stage
 proc rayl_display { pin } {
