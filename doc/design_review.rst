@@ -88,9 +88,10 @@ The last column names the test or run that covers the case.
        analysis, and every port has 4.0 ns in ``shift``.
      - ``signoff run`` timing in ``shift`` (first whole run: setup +5.36 ns
        at SS, hold -5.1 ps at FF on four input-port paths, as in ``func``,
-       one of them from ``scan_in[6]``; on the ECO layout: hold +4.5 ps at
-       FF in both modes); the scan shift simulation (8 of 8 chains on the
-       final and the ECO database); ``runs/signoff.rst``, ``runs/eco.rst``
+       one of them from ``scan_in[6]``; on the ECO layout of ``make signoff``
+       from an empty build folder: shift setup +5.375 ns at SS, hold +5.9 ps
+       at FF in both modes); the scan shift simulation (8 of 8 chains on the
+       ECO database); ``runs/signoff.rst``, ``runs/eco.rst``
    * - R10
      - At ``TRI_II`` = 3 a beam costs 1.2 x max(14, 18) = 21.6 cycles, and the
        nearer-count rule picks 3 whenever the count at 2 is above about
@@ -124,7 +125,9 @@ The last column names the test or run that covers the case.
      - The size counts them, and each macro pin edge keeps placement room.
      - cell count and hold slack at the first routed database (82,090
        placed cells; hold -5.1 ps at FF on four input-port paths, none at a
-       macro input; after the ECO +4.5 ps; ``runs/signoff.rst``)
+       macro input; after the ECO +4.5 ps); after the RTL change, 80,946
+       placed cells and hold +5.9 ps at FF (``runs/signoff.rst``, fourth
+       run)
    * - R14
      - ``cells = 100000`` looked loose against the estimate.
      - medium

@@ -527,9 +527,11 @@ coverage (``signoff run --only coverage``) on every change.
 One change has been made since, for the register proof of sign-off's rtl
 check, which left 453 of 10,247 registers unproved. Each of them was fed by a
 flip-flop that always held a constant or that synthesis moved (run record
-"Register proofs against the RTL"). The box tester's top Booth digit and the
-seed's bit 11 of both reciprocal units, and bits 30:29 of the sum row of the
-six-digit triangle lanes, are now written as constants. The traversal
+"Register proofs against the RTL"). The box tester's top Booth digit, the
+seed's bit 11 in both reciprocal units and bits 30:29 of the sum row of the
+six-digit triangle lanes are now written as constants. Each reciprocal unit
+looks its seed up from the mantissa's next value and registers it with the
+mantissa, which is where synthesis had moved the register. The traversal
 control's per-slot and per-entry arrays are packed vectors, which synthesis
 keeps as named registers. The behaviour at the ports is unchanged, and the
 bench measures the same cycles per beam.

@@ -185,8 +185,9 @@ the check failed with exactly that run's 11 clock-cell swaps, for example::
 Not done here:
 
 - The router's one M2 spacing marker from the first route (VDD against
-  ``u_traversal.g_entry[17].u_gate.gated_clk``) stays. Clearing it needs a
-  routed ECO, which runs 2 and 3 could not finish.
+  ``u_traversal.g_entry[17].u_gate.gated_clk``) stayed in this layout.
+  Clearing it needed a routed ECO, which runs 2 and 3 could not finish. Its
+  cause was later fixed in the clock-tree stage (run 10 below).
 - The ECO is redone on every ``make signoff``, since the stage has no content
   stamp.
 - ``make signoff`` with the ECO in it ran in a clean checkout at commits
@@ -195,3 +196,24 @@ Not done here:
   swap list and sign-off figures (``runs/make_signoff.rst``). It has not run
   from an empty build folder since the ECO joined it. Every run here is
   ``make eco-stage`` or ``make eco-only`` on the clean checkout's database.
+
+Run 10: the ECO in make signoff after the RTL change
+----------------------------------------------------
+
+Run: the ECO stage of ``make signoff`` from an empty build folder at
+``0c421a4`` (``runs/make_signoff.rst``, fourth run), on a layout routed with
+the clock-gate rule fix. The script is unchanged since run 9. The fifth run
+at ``9cf8896`` printed the same ECO lines, word for word::
+
+    eco: before: setup slow 24.2 ps, hold fast 1.1 ps, hold slow 3.9 ps
+    eco: before: 0 pins over their max slew at the slow corner
+    eco: clock: before: 10041 core_clk registers, skew 90.5 ps, mean 385.5 ps
+    eco: after: setup slow 24.2 ps, hold fast 5.8 ps, hold slow 15.7 ps
+
+This layout needed less. Skew at SS was already 90.5 ps, so the clock step
+only moved three late register-file clock buffers to SL (bank 0's wclk and
+rclk, bank 5's wclk, each 8 to 11 ps late before). The hold step made 16
+data-path swaps to R on five accumulator inputs from ``hyp_data``. No slew
+step was needed. The ``[frozen]`` check counted 19 resized cells and nothing
+added, moved or rerouted, with M1 to M9 unchanged. FF hold ends at +5.8 ps,
+so the ECO's own 5 ps margin holds. Sign-off read +5.9 ps.

@@ -104,3 +104,94 @@ done 02:25 (UTC, 25 December 2026). Result: exit status 0.
 - ``clock-report`` (SS and FF), ``stage-slack``, ``vt-util``, ``scan-shift``,
   ``xstate`` and ``xstate-synth``: PASS.
 
+
+Fourth run: from an empty build folder after the RTL change
+-----------------------------------------------------------
+
+A new clone at commit ``0c421a4`` (the RTL change after freeze, the
+clock-gate routing rule and the route's iteration limit), with an empty
+``build/`` and an empty home directory, run as in the first run. Threads: 8.
+Two earlier starts at ``b1eb8f1`` and ``7ff88b2`` were stopped, the first
+after its clock-tree stage showed the reciprocals' stage 1 short (run record
+"Register proofs against the RTL"), the second to take in the new bench run.
+
+Times (UTC, 25 December 2026): clone 03:51, synthesis 03:53, placement
+04:04, clock tree 04:10, global route 04:26, detailed route 05:35 (1 h 09
+min, 0 violations, ``runs/detailed_route.rst``), final database 05:36, GDS
+05:41, ECO database 05:45, sign-off and own checks done 06:07. 2 h 16 min in
+all.
+
+Result: exit status 2::
+
+    SIGNOFF PASS rayl: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    make signoff: stage-slack failed
+    make signoff: xstate failed
+
+================================  ==========================================
+part                              result
+================================  ==========================================
+``signoff run``                   SIGNOFF PASS, 28 passed
+``clock-report``                  PASS at SS and FF
+``stage-slack``                   FAIL: 351 triangle-lane registers in no
+                                  stage, and 818 of 81,137 drivers without
+                                  parasitics, over the 1% allowed
+``vt-util``                       PASS
+``scan-shift``                    PASS, 8 chains, 1,691 shifts
+``xstate``                        FAIL: Icarus could not compile the RTL
+``xstate-synth``                  PASS, 20 of 20
+================================  ==========================================
+
+Both misses were in the project's own checks, not in the design:
+
+- ``stage-slack``: the stage table still had the lane registers' old names
+  (``sum``, ``carry``), and the RTL change renamed the registers to
+  ``sum_bits`` and ``carry_bits``. The 818 drivers without parasitics were
+  755 dummy clock loads, 59 unused macro outputs and 4 unread inputs. None of
+  them has a load. The table now has the new names, and the rule now fails
+  on any unannotated driver that has a load. The report then passes on this
+  layout and fails on a SPEF copy with one net removed
+  (``tests/cases/stage_slack_spef_drop.py``).
+- ``xstate``: Icarus rejects the two-dimensional packed ``entry_age`` under
+  loop indices. It is now one packed vector with the same bits. The
+  synthesized netlist (``1_2_yosys.v``) and ``1_synth.odb`` of the new RTL
+  are byte-identical to this run's, so every later stage of the flow has the
+  same inputs.
+
+The figures that this run wrote with ``--record`` were kept aside. The
+fifth run below wrote ``runs/signoff.csv``.
+
+Fifth run: the final scripts, later stages kept
+-----------------------------------------------
+
+The same clone was moved on to commit ``9cf8896`` (one array's indexing for
+Icarus, and the stage-slack fixes), and ``make signoff SIGNOFF_ARGS=--record``
+was run again with an empty home directory. Synthesis ran, since the RTL had
+changed, and wrote the same ``1_synth.odb`` byte for byte, so every later
+stage kept its database::
+
+    synth: running do-yosys-canonicalize do-yosys do-1_synth
+    floorplan: inputs unchanged, keeping 2_floorplan.odb
+    ...
+    gds: inputs unchanged, keeping 6_final.gds
+
+Times (UTC, 25 December 2026): start 06:20, ECO database 06:30, sign-off and
+own checks done 06:47. Result: exit status 0.
+
+================================  ==========================================
+part                              result
+================================  ==========================================
+``signoff run``                   SIGNOFF PASS, 28 passed; every figure as in
+                                  the fourth run (only the RTL simulation time
+                                  differs), ``runs/signoff.csv`` identical
+ECO                               the same lines as in the fourth run
+``clock-report``                  PASS at SS and FF
+``stage-slack``                   PASS, box stage 1 +24.2 ps, triangle stage
+                                  9 +64.7 ps; 818 drivers unannotated, 0 with
+                                  a load
+``vt-util``                       PASS, SLVT 5.7%
+``scan-shift``                    PASS, 8 chains, 1,691 shifts
+``xstate``, ``xstate-synth``      PASS, 20 of 20 each
+================================  ==========================================
+
+A run from an empty build folder at this commit has not been made. By the
+byte-identical synthesis result it would repeat the fourth run's stages.

@@ -28,3 +28,8 @@ eco_run7_clock_swaps,eco,28.0,,0.8,,1,11236
 signoff_eco_run7,signoff,28.0,,0.3,,0,11236
 eco_run9_capture_clock,eco,28.0,,3.9,,1,11236
 signoff_eco_run9,signoff,28.0,,4.5,,0,11236
+make_signoff_run4_cts,cts,-34.1,-865.0,12.0,,,
+make_signoff_run4_grt,grt,-25.3,-644.1,12.0,0,,
+make_signoff_run4_route,route,,,,,0,
+eco_run10,eco,24.2,,5.8,,0,11140
+signoff_make_signoff_run4,signoff,24.2,,5.9,,0,11140

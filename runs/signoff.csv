@@ -2,16 +2,16 @@ name,figure,value
 rayl,bench_beam_cycles,17.82
 rayl,bench_node_visits,13.99
 rayl,bench_triangle_tests,5.87
-rayl,cell_area_um2,11236.5
+rayl,cell_area_um2,11139.6
 rayl,core_area_um2,26244
 rayl,die_area_um2,27662.3
 rayl,excepted_endpoints,8
 rayl,exceptions,6
-rayl,hold_slack_ns,0.004476
+rayl,hold_slack_ns,0.00592
 rayl,max_delays_ns,11
 rayl,period_ns,1
-rayl,power_mw,63.0633
-rayl,setup_slack_ns,0.02801
-rayl,synth_cells,75906
-rayl,timed_endpoints,42670
-rayl,wire_length_um,421922
+rayl,power_mw,62.9483
+rayl,setup_slack_ns,0.024154
+rayl,synth_cells,74431
+rayl,timed_endpoints,42666
+rayl,wire_length_um,415803

@@ -212,3 +212,54 @@ figures. Earlier runs on the layouts of ECO runs 4 and 7, before the capture
 clock swaps, gave SIGNOFF OPEN with hold at FF of +0.3 ps. The other figures
 and notes are as in the first run. The drc windows and the router's one M2
 marker are unchanged, since the wiring is the same.
+
+Fourth whole run: make signoff from an empty build folder
+---------------------------------------------------------
+
+Run: ``signoff run signoff/rayl.toml --record`` inside ``make signoff`` from
+an empty build folder at commit ``0c421a4`` (``runs/make_signoff.rst``,
+fourth run), on that run's ECO layout. Verdict::
+
+    SIGNOFF PASS rayl: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock check is N/A outside the project's workspace, and the kit has no
+antenna rules. Every other check passed, among them::
+
+    PASS  slack        36 of 36 items passed, 186 s
+    PASS  electrical   13 of 13 items passed, 182 s
+    PASS  clocks       16 of 16 items passed, 438 s
+    PASS  frozen       24 of 24 items passed, 241 s
+    PASS  routing      6 of 6 items passed, 621 s
+    PASS  gatesim      18 of 18 items passed, 660 s
+    PASS  drc          3 of 3 items passed, 805 s
+    PASS  rtl          7 of 7 items passed, 817 s
+    PASS  goals        4 of 4 items passed, 0 s
+
+==========================================  ==============================
+figure                                      value
+==========================================  ==============================
+setup, func, SS / TT / FF                   +24.2 / +169.3 / +224.8 ps
+setup, shift, SS / TT / FF                  +5.375 / +5.558 / +5.643 ns
+hold, both modes, SS / TT / FF              +15.8 / +12.5 / +5.9 ps
+worst slew (SS)                             314 ps at place5007/A, limit 320
+clock skew, port skew, clock slew           85.6 ps, 30.4 ps, 51.8 ps
+power on the workload (TT)                  62.95 mW (macros 33.75, clock
+                                            8.05, leakage 1.44)
+IR drop                                     0.93% (6.50 mV, VSS)
+registers proved against the RTL            10,290 of 10,310, 20 on random
+                                            runs (0 differences in 64)
+router violations                           0
+DRC                                         0 in the 58 of 289 windows run
+cells                                       80,946 placed standard cells,
+                                            74,431 synthesized, 71,080 logic
+die area                                    27,662 um2 (limit 27,662.4)
+cycles per beam                             17.82 (limit 21.1)
+==========================================  ==============================
+
+Against the third run, the rtl check now passes with no ``[[retimed]]``
+entry, the goals pass with the throughput target at ``TRI_II = 3``, and the
+router's marker is gone. Setup at SS is 3.8 ps lower (24.2 against 28.0 ps)
+on a new placement. The 20 registers on random runs are the error terms of
+both reciprocal units, whose multiplier the check does not prove by
+structure. The ``routing`` check notes that nets with a non-default rule were
+held to the LEF's spacing, not to the rule's own.
