@@ -263,3 +263,18 @@ on a new placement. The 20 registers on random runs are the error terms of
 both reciprocal units, whose multiplier the check does not prove by
 structure. The ``routing`` check notes that nets with a non-default rule were
 held to the LEF's spacing, not to the rule's own.
+
+Fifth whole run: the release bars
+---------------------------------
+
+Run: ``signoff run signoff/rayl.toml --release`` from the project's
+workspace at commit ``eb3e0b0``, on the layout of the fifth ``make signoff``
+run (the clean clone's build folder, whose flow stages are those of the
+fourth run). Here the lock is compared, and the record check compares the
+figures with ``runs/signoff.csv``. Verdict::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rayl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every other check and figure is as in the fourth run.
