@@ -289,3 +289,72 @@ release:
 
 clean-flow:
 	rm -rf $(WORK)/*/asap7/rayl/$(VARIANT) $(STAMPS)
+
+# Functional ECO "no_return" (release 1.1). The RTL, model, bench and test
+# changes are patches in eco/no_return/, applied in name order to a copy of
+# the checkout in build/eco/no_return/src. The 1.0 sources stay as they are.
+NR_DIR := build/eco/no_return
+NR_SRC := $(NR_DIR)/src
+NR_PATCHES := $(sort $(wildcard eco/no_return/*.patch))
+.PHONY: eco-no-return-src
+eco-no-return-src:
+	rm -rf $(NR_SRC)
+	mkdir -p $(NR_SRC)
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(NR_SRC)
+	for patch in $(NR_PATCHES); do \
+	  patch -d $(NR_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || \
+	    { echo "eco-no-return-src: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco/design_json.py $(NR_SRC) $(NR_DIR)/design.json
+
+# The no-return ECO on the 1.0 sign-off database (the timing ECO's). The
+# patched RTL is synthesized in its copy for equivalence. The added gates are
+# mapped alone, an unchanged copy of the database is routed first as a
+# baseline, and then flow/eco_no_return.tcl edits and routes the database.
+# The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
+# with sign-off's parasitics, in the flow variant eco_no_return.
+NR_IN ?= $(ECO_RESULTS)/6_final.odb
+NR_VARIANT := eco_no_return
+NR_ROUTE := $(WORK)/results/asap7/rayl/$(NR_VARIANT)_route
+NR_RESULTS := $(WORK)/results/asap7/rayl/$(NR_VARIANT)
+NR_LOGS := $(WORK)/logs/asap7/rayl/$(NR_VARIANT)
+NR_SIGNOFF_OUT ?= build/signoff/rayl_no_return
+NR_LIBS := $(foreach name,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 \
+  SIMPLE_LVT_SS_nldm_211120,-liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(name).lib.gz)
+NR_ROUTE_INPUTS = $(NR_IN) $(NR_DIR)/logic.json flow/eco_no_return.tcl flow/eco_route.tcl
+.PHONY: eco-no-return eco-no-return-only eco-no-return-synth eco-no-return-logic eco-no-return-baseline
+
+eco-no-return: eco
+	$(MAKE) --no-print-directory eco-no-return-only
+
+eco-no-return-synth: eco-no-return-src
+	$(MAKE) --no-print-directory -C $(NR_SRC) synth THREADS=$(THREADS)
+
+eco-no-return-logic:
+	mkdir -p $(NR_DIR)
+	yosys -q -l $(NR_DIR)/logic.log -p "read_verilog -sv flow/eco_no_return_logic.sv; \
+	  synth -top eco_no_return_logic -flatten -noabc; \
+	  abc -script $(FLOW_HOME)/scripts/abc_area.script $(NR_LIBS) \
+	    -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use CKINV* -D 1000; \
+	  opt_clean -purge; tee -o $(NR_DIR)/logic_cells.txt stat; write_json $(NR_DIR)/logic.json"
+
+eco-no-return-baseline:
+	mkdir -p $(NR_LOGS) $(NR_DIR)/baseline
+	$(FLOW_ENV) ECO_IN=$(abspath $(NR_IN)) ECO_OUT=$(abspath $(NR_DIR))/baseline \
+	  $(OPENROAD) flow/eco_route_baseline.tcl 2>&1 | tee $(NR_LOGS)/7_1_baseline.log
+
+eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseline
+	mkdir -p $(NR_ROUTE) $(NR_LOGS) $(STAMPS)
+	key=$$(flow/scripts/content_key.sh "$(THREADS)" $(NR_ROUTE_INPUTS)); \
+	if [[ -f $(NR_ROUTE)/6_final.odb && "$$(cat $(STAMPS)/eco_no_return.key 2>/dev/null)" == "$$key" ]]; then \
+	  echo "eco-no-return: inputs unchanged, keeping $(NR_ROUTE)/6_final.odb"; \
+	else \
+	  rm -f $(STAMPS)/eco_no_return.key; \
+	  $(FLOW_ENV) ECO_IN=$(abspath $(NR_IN)) ECO_OUT=$(NR_ROUTE) ECO_LOGIC=$(abspath $(NR_DIR))/logic.json \
+	    $(OPENROAD) flow/eco_no_return.tcl 2>&1 | tee $(NR_LOGS)/7_2_edit_route.log; \
+	  cp $(NR_ROUTE)/6_1_fill.odb $(NR_ROUTE)/6_final.odb; \
+	  cp $(basename $(NR_IN)).sdc $(NR_ROUTE)/6_final.sdc; \
+	  echo "$$key" > $(STAMPS)/eco_no_return.key; \
+	fi
+	$(MAKE) --no-print-directory eco-only ECO_IN=$(NR_ROUTE)/6_final.odb ECO_VARIANT=$(NR_VARIANT) \
+	  ECO_SPEF_RUN=build/signoff/eco-no-return-spef

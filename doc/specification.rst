@@ -579,3 +579,40 @@ keeps as named registers. The behaviour at the ports is unchanged, and the
 bench measures the same cycles per beam.
 The outline stays as the Floorplan section gives it: a die 166.32 um square
 (27,662 um2) around a core 162.0 um square (26,244 um2).
+
+No-return ECO (release 1.1)
+---------------------------
+
+Release 1.1 skips no-return beams in the score. It is made as an ECO on the
+signed-off 1.0 database, so the 1.0 RTL and flow stay as they are and the
+change lives in a patch (``eco/no_return``) and a scripted stage
+(``make eco-no-return``).
+
+The patched scorer carries a no-return flag from stage 4 (measured range 0)
+through stages 5 and 6. At stage 6 the flag clears the table entry and the hit
+bit, and each accumulator gains a 7-bit count of its no-return rays, which the
+score port reads as bits 61 to 55. Synthesis of the patched RTL adds exactly
+31 registers (three flags and four 7-bit counts) and renames none.
+
+In the layout the new logic is taken from a separate synthesis of the added
+gates only (``flow/eco_no_return_logic.sv``), whose inputs are existing
+register outputs and D nets. It is placed beside the scorer's cells with
+every 1.0 cell locked, and only the nets whose pins change are routed again.
+The estimates below were made before the first routed ECO run, from the
+mapped added logic and a trial of the netlist edit without routing.
+
+=======================  ===========  ====================================================
+figure                   estimate     made up of
+=======================  ===========  ====================================================
+cells added              220          172 logic cells, 31 scan flops, 7 output buffers,
+                                      about 10 hold buffers
+cells moved              0            every 1.0 cell is locked while the new cells are
+                                      legalized
+nets rerouted            310          about 205 new nets, and about 100 existing nets
+                                      whose pins change: 16 range, 4 tag, 4 allocate,
+                                      25 stage 6 D nets, 31 scan links, the clock leaves
+                                      and scan enables of the new flops, 7 score ports
+=======================  ===========  ====================================================
+
+The ECO's own sign-off configuration (``signoff/rayl_no_return.toml``) bounds
+cells added and nets rerouted at twice these estimates and cells moved at 0.

@@ -1,0 +1,283 @@
+# No-return ECO on the routed release 1.0 database
+#
+# The added logic comes mapped from flow/eco_no_return_logic.sv (ECO_LOGIC, a
+# Yosys JSON netlist). Its inputs are found in the 1.0 netlist by register and
+# pin, its new flops take the names that synthesis gives the patched RTL's
+# registers, and only the nets whose pins change are routed again.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+package require json
+
+foreach name {ECO_IN ECO_OUT ECO_LOGIC PLATFORM_DIR} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    puts "eco: $name is not set"
+    exit 1
+  }
+}
+file mkdir $::env(ECO_OUT)
+
+read_db $::env(ECO_IN)
+set db [ord::get_db]
+set block [ord::get_db_block]
+if { [$db findMaster BUFx2_ASAP7_75t_R] eq "NULL" } {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+source $root/flow/eco_route.tcl
+
+set log [open $::env(ECO_OUT)/eco_no_return.txt w]
+proc note { text } {
+  puts "eco: $text"
+  puts $::log $text
+  flush $::log
+}
+proc fail { text } {
+  note "error: $text"
+  exit 1
+}
+
+# The database keeps a register's brackets escaped, as in its Verilog name.
+proc db_name { name } {
+  string map {[ \\[ ] \\]} $name
+}
+proc find_inst { name } {
+  set inst [$::block findInst [db_name $name]]
+  if { $inst eq "NULL" } {
+    fail "no instance $name"
+  }
+  return $inst
+}
+proc pin_net { inst_name pin } {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    fail "$inst_name/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+set start_insts [llength [$block getInsts]]
+eco_route_begin
+
+# Boundary of the added logic in the 1.0 netlist
+set scorer u_range_scorer
+set inputs [dict create]
+for {set bit 0} {$bit < 16} {incr bit} {
+  dict set inputs range_stage3_n $bit [pin_net "$scorer.range_stage3\[$bit\]\$_DFF_P_" QN]
+}
+for {set bit 0} {$bit < 2} {incr bit} {
+  dict set inputs tag_stage6_n $bit [pin_net "$scorer.tag_stage6\[$bit\]\$_DFF_P_" QN]
+  dict set inputs retire_tag_n $bit [pin_net "$scorer.retire_tag\[$bit\]\$_SDFFE_PN0P_" QN]
+}
+for {set acc 0} {$acc < 4} {incr acc} {
+  dict set inputs allocate $acc [pin_net "$scorer.g_acc\[$acc\].u_id_gate.u_icg" ENA]
+}
+
+# The stage 6 flops' D nets become inputs, and their D pins outputs.
+set cut_pins {}
+for {set bit 0} {$bit < 24} {incr bit} {
+  set flop [find_inst "$scorer.entry_stage6\[$bit\]\$_DFF_P_"]
+  dict set inputs lookup $bit [[$flop findITerm D] getNet]
+  lappend cut_pins [$flop findITerm D] entry_stage6_d $bit
+}
+set flop [find_inst "$scorer.hit_stage6\$_DFF_P_"]
+dict set inputs hit_stage5 0 [[$flop findITerm D] getNet]
+lappend cut_pins [$flop findITerm D] hit_stage6_d 0
+
+# New flops, each beside the 1.0 flop of its group, on that flop's clock and
+# scan enable, and next to it in its scan chain
+set new_flops {}
+lappend new_flops "$scorer.no_return_stage4\$_DFF_P_" "$scorer.miss_stage4\$_DFF_P_" \
+  no_return_stage4_d 0 no_return_stage4_n 0
+lappend new_flops "$scorer.no_return_stage5\$_DFF_P_" "$scorer.hit_stage5\$_DFF_P_" \
+  no_return_stage5_d 0 no_return_stage5_n 0
+lappend new_flops "$scorer.no_return_stage6\$_DFF_P_" "$scorer.hit_stage6\$_DFF_P_" \
+  no_return_stage6_d 0 no_return_stage6_n 0
+for {set acc 0} {$acc < 4} {incr acc} {
+  for {set bit 0} {$bit < 7} {incr bit} {
+    lappend new_flops "$scorer.g_acc\[$acc\].no_returns\[$bit\]\$_SDFF_PP0_" \
+      "$scorer.g_acc\[$acc\].hits\[$bit\]\$_SDFF_PP0_" \
+      no_returns_d [expr {7 * $acc + $bit}] no_returns_n [expr {7 * $acc + $bit}]
+  }
+}
+
+set touched [dict create]
+proc touch { net } {
+  dict set ::touched [$net getName] $net
+}
+
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set outputs [dict create]
+foreach {name buddy_name d_port d_bit qn_port qn_bit} $new_flops {
+  set buddy [find_inst $buddy_name]
+  set flop [odb::dbInst_create $block $flop_master [db_name $name]]
+  set location [$buddy getLocation]
+  $flop setLocation [lindex $location 0] [lindex $location 1]
+  $flop setPlacementStatus PLACED
+
+  foreach pin {CLK SE} {
+    set net [[$buddy findITerm $pin] getNet]
+    [$flop findITerm $pin] connect $net
+    touch $net
+  }
+
+  # Scan: the new flop goes into the chain just ahead of its neighbour.
+  set buddy_si [$buddy findITerm SI]
+  set chain_net [$buddy_si getNet]
+  set qn [odb::dbNet_create $block "eco_nr_[regsub -all {[^A-Za-z0-9]+} $name _]_qn"]
+  [$flop findITerm QN] connect $qn
+  [$flop findITerm SI] connect $chain_net
+  $buddy_si disconnect
+  $buddy_si connect $qn
+  touch $chain_net
+  touch $qn
+
+  dict set inputs $qn_port $qn_bit $qn
+  dict set outputs $d_port $d_bit [$flop findITerm D]
+}
+foreach {iterm port bit} $cut_pins {
+  touch [$iterm getNet]
+  $iterm disconnect
+  dict set outputs $port $bit $iterm
+}
+
+# Score bits 61 to 55: output buffers like the other score bits', in place of
+# the tie cells, which stay in place with nothing on their outputs
+set port_buffer [[[[$block findNet {score_data[54]}] getFirstOutput] getInst] getMaster]
+for {set bit 0} {$bit < 7} {incr bit} {
+  set port_net [$block findNet "score_data\[[expr {55 + $bit}]\]"]
+  set tie [[$port_net getFirstOutput] getInst]
+  [$tie findITerm L] disconnect
+  set buffer [odb::dbInst_create $block $port_buffer "eco_nr_output_[expr {55 + $bit}]"]
+  set location [$tie getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $port_net
+  touch $port_net
+  dict set outputs score_no_returns $bit [$buffer findITerm A]
+}
+
+# Added logic from its netlist
+set in [open $::env(ECO_LOGIC)]
+set netlist [json::json2dict [read $in]]
+close $in
+set module [dict get $netlist modules eco_no_return_logic]
+set bit_nets [dict create]
+dict for {port_name port} [dict get $module ports] {
+  set bits [dict get $port bits]
+  for {set index 0} {$index < [llength $bits]} {incr index} {
+    set bit [lindex $bits $index]
+    if { [dict get $port direction] eq "input" } {
+      if { ![dict exists $inputs $port_name $index] } {
+        fail "input $port_name\[$index\] has no net"
+      }
+      set net [dict get $inputs $port_name $index]
+      dict set bit_nets $bit $net
+      touch $net
+    } else {
+      if { ![dict exists $outputs $port_name $index] } {
+        fail "output $port_name\[$index\] has no pin"
+      }
+      if { [dict exists $bit_nets $bit] } {
+        fail "output $port_name\[$index\] is fed straight from an input"
+      }
+      set net [odb::dbNet_create $block "eco_nr_${port_name}_$index"]
+      [dict get $outputs $port_name $index] connect $net
+      dict set bit_nets $bit $net
+      touch $net
+    }
+  }
+}
+
+set added 0
+dict for {cell_name cell} [dict get $module cells] {
+  set master [$db findMaster [dict get $cell type]]
+  if { $master eq "NULL" } {
+    fail "no master [dict get $cell type]"
+  }
+  set inst [odb::dbInst_create $block $master "eco_nr_cell_$added"]
+  incr added
+  dict for {pin bits} [dict get $cell connections] {
+    set bit [lindex $bits 0]
+    if { $bit in {0 1 x z} } {
+      fail "$cell_name/$pin is tied to $bit"
+    }
+    if { ![dict exists $bit_nets $bit] } {
+      dict set bit_nets $bit [odb::dbNet_create $block "eco_nr_net_$bit"]
+    }
+    set net [dict get $bit_nets $bit]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+note "added $added logic cells, [expr {[llength $new_flops] / 6}] flops and 7 output buffers"
+
+# Start each logic cell at the middle of its placed neighbours, in rounds,
+# since a cell may see only other new cells at first.
+for {set round 0} {$round < 8} {incr round} {
+  set open 0
+  foreach inst [$block getInsts] {
+    if { ![string match eco_nr_cell_* [$inst getName]] || [$inst getPlacementStatus] ne "NONE" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE" } {
+          set location [$other_inst getLocation]
+          lappend xs [lindex $location 0]
+          lappend ys [lindex $location 1]
+        }
+      }
+    }
+    if { [llength $xs] == 0 } {
+      incr open
+      continue
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+  if { $open == 0 } {
+    break
+  }
+}
+if { $open > 0 } {
+  fail "$open logic cells have no placed neighbour"
+}
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Legalize the new cells only: every 1.0 cell is locked around the placer.
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![string match eco_nr_* [$inst getName]] && ![string match *no_return* [$inst getName]] \
+      && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set nets [dict values $touched]
+note "nets to route: [llength $nets]"
+lassign [eco_route_end $nets] markers rerouted
+note "router markers $markers, nets rerouted $rerouted"
+
+write_db $::env(ECO_OUT)/6_1_fill.odb
+note "cells: [llength [$block getInsts]] (1.0: $start_insts)"
+close $log
+if { $markers != 0 } {
+  exit 1
+}
