@@ -68,18 +68,28 @@ bits         field           format
 [95:80]      ID              returned with the score
 ===========  ==============  ===========================
 
-Score (``score_data``).
+Score (``score_data``) from release 1.1. A no-return beam is one whose
+measured range is 0.
 
 ===========  ===================  ===========================================
 bits         field                meaning
 ===========  ===================  ===========================================
 [15:0]       ID                   the hypothesis's ID
-[39:16]      score                saturating sum of likelihood entries
-[46:40]      hit count            beams whose ray hit a triangle (0 to 64)
-[53:47]      overflowed rays      rays whose stack overflowed (0 to 64)
+[39:16]      score                saturating sum of likelihood entries over
+                                  the beams with a return
+[46:40]      hit count            beams with a return whose ray hit a
+                                  triangle (0 to 64)
+[53:47]      overflowed rays      rays whose stack overflowed, no-return
+                                  beams included (0 to 64)
 [54]         saturated            the score saturated
-[63:55]      reserved             0
+[61:55]      no-return count      no-return beams (0 to 64)
+[63:62]      reserved             0
 ===========  ===================  ===========================================
+
+In release 1.0 every beam adds to the score and the hit count, and bits
+[63:55] are reserved and read 0. Both releases count no-return rays in
+``PERF_BEAMS``, ``PERF_NODE_VISITS``, ``PERF_TRI_TESTS`` and
+``PERF_OVERFLOWS``, and ``VERSION`` reads the same in both.
 
 Map words (``map_data``) by ``map_sel``. Address bits above those listed are
 ignored, and so are data bits above the listed fields.

@@ -195,19 +195,31 @@ updated to the same value.
 Scoring
 ~~~~~~~
 
-For a completed ray with best distance ``dist``, triangle ID and measured
-range ``m`` of its beam::
+The lidar reports a beam that had no echo as a measured range of 0, and we
+call it a no-return beam. From release 1.1, a completed ray with best distance
+``dist``, triangle ID and measured range ``m`` of its beam is scored as
+follows::
 
-    if dist == 2**20 - 1:   bin = 63
-    else:                   bin = clamp(((dist - (m << 4)) >>> bin_shift) + 32, 0, 62)
-    total  = score + table[bin]
-    sat    = sat or total > 2**24 - 1
-    score  = min(total, 2**24 - 1)
-    hits  += dist != 2**20 - 1
     overflowed += ray overflowed its stack
+    if m == 0:
+        no_returns += 1
+    else:
+        if dist == 2**20 - 1:   bin = 63
+        else:                   bin = clamp(((dist - (m << 4)) >>> bin_shift) + 32, 0, 62)
+        total  = score + table[bin]
+        sat    = sat or total > 2**24 - 1
+        score  = min(total, 2**24 - 1)
+        hits  += dist != 2**20 - 1
 
-The score, the hit count and the overflow count start at zero for each
-hypothesis.
+The score, the hit count, the overflow count and the no-return count start at
+zero for each hypothesis. A no-return beam is cast like any other, so its box
+steps, triangle tests and overflow are counted as before, and only its entry
+and its hit are left out. For example, a hypothesis whose 64 beams all have
+range 0 scores 0 with no hits and a no-return count of 64, whatever its rays
+hit.
+
+Release 1.0 has no test on ``m``. It adds a table entry and a possible hit for
+every ray, no-return beams included, and keeps no no-return count.
 
 Traversal
 ---------
