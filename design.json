@@ -39,7 +39,8 @@
       "+test=limits",
       "+test=reconfig +seed=4",
       "+test=registers",
-      "+test=launch"
+      "+test=launch",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

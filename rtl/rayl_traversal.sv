@@ -975,19 +975,32 @@ module rayl_traversal
   // ---------------------------------------------------------------------
   // checks
 
+  // The checks wait until the reset has been low for 8 cycles, the minimum
+  // core reset. The synchronizer powers up random, so it can read high, or
+  // low for a single cycle, over state that was never reset, and the box
+  // tester's valid pipeline has no reset at all. The count is the length of
+  // a string that only an assertion extends, because synthesis drops
+  // assertions with their action blocks and the netlist stays as released.
+  string reset_cycles;
+
+  always_ff @(posedge clk) begin
+    assert (rst_n || reset_cycles.len() >= 8)
+      else reset_cycles = {reset_cycles, "."};
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (box_valid_out == step_valid)
+      assert (reset_cycles.len() < 8 || box_valid_out == step_valid)
         else $error("box tester result out of step with the box pipeline");
-      assert (wb_valid == tri_pending[TRI_LATENCY])
+      assert (reset_cycles.len() < 8 || wb_valid == tri_pending[TRI_LATENCY])
         else $error("triangle write-back outside its reserved slot");
-      assert (!(launch_fire && (stack_write_valid || wb_valid)))
+      assert (reset_cycles.len() < 8 || !(launch_fire && (stack_write_valid || wb_valid)))
         else $error("launch granted in a cycle with a reserved write");
-      assert (leaf_reserved <= COUNT_BITS'(LEAF_ENTRIES))
+      assert (reset_cycles.len() < 8 || leaf_reserved <= COUNT_BITS'(LEAF_ENTRIES))
         else $error("leaf queue over-reserved");
-      assert (!(step_valid && ctx_held[BOX_LAST] && entry_valid == '1))
+      assert (reset_cycles.len() < 8 || !(step_valid && ctx_held[BOX_LAST] && entry_valid == '1))
         else $error("step holding a reservation with a full queue");
-      assert (!(step_valid && leaf_taken[0] && !ctx_held[BOX_LAST]))
+      assert (reset_cycles.len() < 8 || !(step_valid && leaf_taken[0] && !ctx_held[BOX_LAST]))
         else $error("leaves from a step that gave back its reservation");
     end
   end
