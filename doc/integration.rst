@@ -137,6 +137,8 @@ file                   contents
                        obstructions on M1 to M7
 ``rayl_ss.lib``        timing model, SS (0.63 V, 100 C), mode func
 ``rayl_ff.lib``        timing model, FF (0.77 V, 0 C), mode func
+``rayl_ss_min.lib``    hold view of ``rayl_ss.lib``
+``rayl_ff_min.lib``    hold view of ``rayl_ff.lib``
 ``rayl.v``             final netlist of the layout
 ``rayl_ss.spef``       sign-off's extraction, slow corner
 ``rayl_ff.spef``       sign-off's extraction, fast corner
@@ -155,11 +157,27 @@ setup, 1.5 ps for hold and 1 ps for clock-to-output. Next to each model,
 ``rayl_ss.arrival`` and ``rayl_ff.arrival`` give the mean clock insertion in
 the model's frame.
 
-Note that the models hold only the latest path from the clock to each output.
-The earliest output change can come well before the table's value (464 ps
-against 697 ps for ``score_data[0]`` at SS), so hold at the SoC's capture
-registers must not be judged from these models. Inside the block every output
-is timed against a hold budget of 0 ps from the mean clock arrival.
+``write_timing_model`` writes only the latest path from the clock to each
+output, and the earliest output change comes well before it (at SS and 10 fF,
+``score_data[0]`` falls from 486 ps but its model says 708 ps). Each model
+therefore has a hold view beside it, which is the same model with the
+earliest path in every clock-to-output table. The writer measures it in the
+same session at each load point of the table, with the SDC's derates, before
+the derated SDF is read. The SoC reads the hold view as the min library of the
+corner, for example in OpenSTA::
+
+    define_corners ss ff
+    read_liberty -corner ss -max rayl_ss.lib
+    read_liberty -corner ss -min rayl_ss_min.lib
+    read_liberty -corner ff -max rayl_ff.lib
+    read_liberty -corner ff -min rayl_ff_min.lib
+
+Setup and the latest outputs then come from the model, and hold and the
+earliest outputs from the hold view. The clocks must be propagated. The
+models carry the block's clock insertion as clock tree path arcs, and with an
+ideal clock STA takes that insertion off every clock-to-output delay. Note
+that a table's load is the whole net, including the pin's own capacitance
+(1.3 fF for ``score_data[0]``), as STA counts it.
 
 The stand-alone SDCs give clocks, budgets and exceptions as numbers, with the
 reason for each exception. Each budget counts from the clock arrival at one
@@ -175,26 +193,33 @@ arcs in both models to the budgets above, in the frame that the budgets count
 from. With ``T`` the clock period, ``B`` the budget and ``L`` the model's mean
 insertion, an input's setup must be at most ``T - B - L`` and its hold at most
 ``L``, and an output's clock-to-output at 10 fF must be at most ``T - B + L``
-and its earliest table value at least ``L``. For a ``hyp_*`` input at SS this
-allows a setup of 1000 - 400 - 334.3 = 265.7 ps, which is stricter than the
-plain 600 ps. The worst margins of the models of the sign-off layout are
+and its earliest clock-to-output at least ``L``. For a ``hyp_*`` input at SS
+this allows a setup of 1000 - 400 - 334.3 = 265.7 ps, which is stricter than
+the plain 600 ps. The check takes setup and the latest output from the model,
+and hold and the earliest output from the hold view, as STA does. It fails if
+the two files differ in any pin or arc, or if an earliest table value is
+later than the latest one. The worst margins of the models of the sign-off layout are
 these (ps).
 
 =========  ==============  ============  ===============  ==============
 ports      setup SS / FF   hold SS / FF  output SS / FF   earliest SS / FF
 =========  ==============  ============  ===============  ==============
-map        135.6 / 271.7   46.1 / 27.5   71.1 / 259.0     296.2 / 154.3
-hyp        106.4 / 292.1   29.8 / 23.7   66.5 / 299.8     489.1 / 279.9
-score      367.9 / 467.7   70.0 / 36.4   195.1 / 362.1    347.9 / 184.9
-axi        433.7 / 703.4   56.0 / 28.0   607.2 / 775.5    151.5 / 80.4
-scan       280.0 / 360.2   53.2 / 27.0   136.9 / 270.5    241.5 / 132.0
+map        135.6 / 271.7   46.1 / 27.5   70.2 / 258.6     164.7 / 85.8
+hyp        106.4 / 292.1   29.8 / 23.7   66.2 / 299.7     237.5 / 138.9
+score      367.9 / 467.7   70.0 / 36.4   193.9 / 361.4    115.7 / 67.1
+axi        433.7 / 703.4   56.0 / 28.0   606.9 / 775.4    91.4 / 48.0
+scan       280.0 / 360.2   53.2 / 27.0   136.1 / 270.1    170.5 / 92.0
 =========  ==============  ============  ===============  ==============
 
 Ports without arcs are left out by name, each for its reason: ``scan_en``
 (held low in func mode), ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` (not
 read), ``axi_bresp``, ``axi_rresp`` and ``score_data[63:55]`` (tied low), the
 clocks, and the resets, whose bound of one core cycle to the first
-synchronizer stage is not checked in the models.
+synchronizer stage is not checked in the models. The tied outputs and unread
+inputs are taken from the sign-off configuration that ``LIBERTY_CONFIG``
+names (``signoff/rayl.toml`` by default). Views of release 1.1 are checked
+with ``LIBERTY_CONFIG=signoff/rayl_no_return.toml``, in which only
+``score_data[63:62]`` are tied.
 
 ``make abstract-check`` shows what it means for this block that the SoC
 floorplan accepts the abstract. A parent design reads the kit's technology

@@ -217,3 +217,100 @@ the seventh run's own checks, on sign-off's SPEF::
     1808 registers, worst stage 4 at 9.7 ps
     2627 registers, worst stage 2 at 8.8 ps
     stage_slack: PASS
+
+Hold views of the Liberty models
+--------------------------------
+
+The models of release 1.0 carried only the latest clock-to-output of each
+output, so the SoC could not time hold at its capture registers from them.
+At SS, ``score_data[0]`` falls from 485.9 ps at 10 fF in a plain STA run, and
+its model gives 707.6 ps. ``write_timing_model`` has no option for the
+earliest path (it takes the max of every output's arrivals), so the writer
+now adds a hold view per corner, ``rayl_ss_min.lib`` and ``rayl_ff_min.lib``.
+Each is the model with the earliest arrival in every clock-to-output table,
+measured per launch clock at each load point of the table and with the SDC's
+derates, in the same session before the derated SDF is read.
+
+The first version measured after the SDF and came out up to 4.9 ps early
+(``score_data[0]`` 489.7 ps at 11.52 fF against 494.6 ps in a fresh
+session). Once the design had been timed, a load set on a port replaced the
+wire of its net in the delay calculation instead of adding to it. Taking the
+SDF out and reading the SPEF again once did not help, so the SPEF is now read
+again after every change of the loads. A table's load is the whole net,
+which in the parent includes the pin's capacitance (the block's own wire), so
+each point is measured with that much less set on the port, and the check now
+reads every clock-to-output table at 10 fF plus that capacitance. The latter
+moves the latest outputs by at most 1.2 ps (``score_*`` at SS, 195.1 to
+193.9 ps of margin).
+
+The run was ``make views-only VIEWS_OUT=<own folder> THREADS=4`` on the
+release 1.0 layout (17 min 19 s, of which 242 s for sign-off's extraction),
+and then the writer again for both corners with the final script (about 5 min
+a corner, with the SPEF read again for each of the eight loads). Apart from their header comment,
+``rayl_ss.lib`` and ``rayl_ff.lib`` are byte-identical to the release views.
+The hold views were compared with a plain STA session on the same layout,
+sign-off's ``SS.spef`` and ``FF.spef``, the func SDC without driving cells,
+10 fF on every output set before the first timing update, and
+``find_timing_paths -path_delay min`` to each output. The view's value is
+read at 10 fF plus the pin's capacitance (ps).
+
+================  =====  ================  ================  ===============
+output            edge   SS view / STA     FF view / STA     SS latest model
+================  =====  ================  ================  ===============
+``score_data[0]`` rise   494.03 / 494.03   295.41 / 295.41   727.31
+``score_data[0]`` fall   485.91 / 485.90   294.37 / 294.37   707.61
+``score_valid``   fall   482.84 / 482.83   282.53 / 282.53   734.26
+``hyp_ready``     rise   571.80 / 571.80   344.00 / 344.01   858.49
+``map_ready``     fall   499.00 / 499.00   290.87 / 290.87   687.94
+``axi_rdata[0]``  fall   448.06 / 448.06   259.27 / 259.28   509.63
+``axi_rvalid``    rise   477.63 / 477.63   273.24 / 273.24   697.58
+``scan_out[3]``   rise   519.73 / 519.73   310.44 / 310.44   591.05
+================  =====  ================  ================  ===============
+
+At each corner all sixteen pairs (eight outputs, both edges) agree within
+0.02 ps. Read back in plain OpenSTA with both corners defined
+and each view given as ``read_liberty -corner X -min``, a parent with
+``score_data[0]`` on an output port at 10 fF takes hold from the hold view
+and setup from the model::
+
+    readback ss min out0 rise 494.03 fall 485.91
+    readback ss max out0 rise 727.31 fall 707.61
+    readback ff min out0 rise 295.41 fall 294.37
+    readback ff max out0 rise 406.06 fall 405.01
+
+Without the hold views the min figures equal the max ones. With an ideal
+clock the same session gave 322.36 ps for the max rise, because STA takes
+the model's clock tree insertion (404.95 ps) off each clock-to-output arc, so
+the integration notes ask for propagated clocks.
+
+``make liberty-check`` on these views: ``liberty_check: PASS``. The earliest
+output margins against the mean clock arrival (0 ps hold budget) are:
+
+=========  ===============================  ===============================
+ports      SS earliest / bound / margin     FF earliest / bound / margin
+=========  ===============================  ===============================
+map        499.0 / 334.3 / 164.7            290.9 / 205.1 / 85.8
+hyp        571.8 / 334.3 / 237.5            344.0 / 205.1 / 138.9
+score      450.0 / 334.3 / 115.7            272.2 / 205.1 / 67.1
+axi        446.8 / 355.4 / 91.4             258.3 / 210.3 / 48.0
+scan       504.8 / 334.3 / 170.5            297.1 / 205.1 / 92.0
+=========  ===============================  ===============================
+
+Before, the check read the earliest value of the latest tables, which gave
+margins of 151.5 ps (``axi_*``, SS) and 80.4 ps (FF). The real ones are 91.4
+and 48.0 ps. Bad inputs (``tests/cases/liberty_early_output.py``):
+
+- ``'score_data[0]' 300``: ``FAIL SS: score_data[0]: earliest output 300.0
+  ps, must be >= 334.3 ps``.
+- ``score_valid drop``: ``FAIL SS: score_valid: pin or arcs differ between
+  rayl_ss.lib and rayl_ss_min.lib`` and ``no earliest clock-to-output from
+  core_clk in rayl_ss_min.lib``.
+- A views folder without ``rayl_ss_min.lib``: FAIL, cannot run.
+
+The check takes the tied outputs from the configuration in
+``LIBERTY_CONFIG``. With ``signoff/rayl_no_return.toml`` on these release 1.0
+views it fails on ``score_data[61:55]`` at SS and FF (no clock-to-output
+arc), as it must, since those bits become outputs only in release 1.1. The
+1.1 views were not built here. The old bad inputs ``liberty_late_setup.py``
+and ``liberty_no_arcs.py`` copy no hold view, so the check now stops on them
+with "cannot run" before it reaches the fault that each was written for.

@@ -4,9 +4,9 @@
 usage: check_liberty.py VIEWS_DIR [--sdc constraints/rayl_func.sdc]
                         [--config signoff/rayl.toml]
 
-VIEWS_DIR holds rayl.v and, for each corner, rayl_CORNER.lib with the
-clock arrivals rayl_CORNER.arrival that write_liberty.tcl measured in the same
-session.
+VIEWS_DIR holds rayl.v and, for each corner, the model rayl_CORNER.lib, its
+hold view rayl_CORNER_min.lib and the clock arrivals rayl_CORNER.arrival that
+write_liberty.tcl measured in the same session.
 """
 
 import argparse
@@ -202,7 +202,7 @@ def read_model(path):
                     if table.kind in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
                         tables[table.kind] = Table(table, templates)
                 arcs.append((kind, related, tables))
-            pins[name] = (pin.attributes.get("direction"), arcs)
+            pins[name] = (pin.attributes.get("direction"), arcs, float(pin.attributes.get("capacitance", 0)))
     return library.arguments[0], pins
 
 
@@ -413,10 +413,13 @@ def group_of(port):
 
 def check_corner(tag, views, budgets, ports, left_out):
     path = views / f"rayl_{tag}.lib"
+    hold_path = views / f"rayl_{tag}_min.lib"
     arrival_path = views / f"rayl_{tag}.arrival"
-    if not path.exists() or not arrival_path.exists():
-        raise CheckError(f"{path} or {arrival_path} is missing")
+    for needed in (path, hold_path, arrival_path):
+        if not needed.exists():
+            raise CheckError(f"{needed} is missing")
     library, pins = read_model(path)
+    hold_library, hold_pins = read_model(hold_path)
     arrivals = {}
     for line in arrival_path.read_text().splitlines():
         if line.strip() and not line.startswith("#"):
@@ -428,6 +431,18 @@ def check_corner(tag, views, budgets, ports, left_out):
 
     failures = []
     rows = {}
+
+    # A min library is paired with its max library arc by arc, so the hold
+    # view must have exactly the model's pins and arcs.
+    def shape(model, port):
+        if port not in model:
+            return None
+        direction, arcs, capacitance = model[port]
+        return direction, capacitance, sorted((kind, related) for kind, related, _ in arcs)
+
+    for port in sorted(set(pins) | set(hold_pins)):
+        if shape(pins, port) != shape(hold_pins, port):
+            failures.append(f"{port}: pin or arcs differ between {path.name} and {hold_path.name}")
 
     def record(port, kind, value, bound, lower=False):
         margin = (value - bound) if lower else (bound - value)
@@ -445,7 +460,10 @@ def check_corner(tag, views, budgets, ports, left_out):
         if port not in ports:
             failures.append(f"{port}: in the model but not in the netlist")
             continue
-        direction, arcs = pins[port]
+        direction, arcs, capacitance = pins[port]
+        hold_arcs = {(kind, related): tables for kind, related, tables in hold_pins.get(port, (None, []))[1]}
+        # As in STA, a table's load is the SoC's load plus the pin's own
+        load = budgets.load + capacitance
         if port in left_out:
             continue
         if direction == "input":
@@ -471,6 +489,10 @@ def check_corner(tag, views, budgets, ports, left_out):
                 else:
                     found["hold"] = True
                     bound = arrivals[clock] + budget["min"][1]
+                    hold_tables = hold_arcs.get((kind, related))
+                    if hold_tables is None:
+                        continue
+                    value = max(table.worst() for table in hold_tables.values())
                     if port not in budgets.no_hold:
                         record(port, "hold", value, bound)
             for kind, present in found.items():
@@ -497,15 +519,25 @@ def check_corner(tag, views, budgets, ports, left_out):
                 if len(delays) != 2:
                     failures.append(f"{port}: clock-to-output arc without rise and fall tables")
                     continue
-                late = max(table.at_load(budgets.load, True) for table in delays)
-                early = min(table.at_load(budgets.load, False) for table in delays)
+                late = max(table.at_load(load, True) for table in delays)
                 bound = relation(budgets.clocks[launch], budgets.clocks[clock]) - delay + arrivals[clock]
                 record(port, "clock-to-output", late, bound)
-                record(port, "fastest output", early, arrivals[clock] - budget["min"][1], lower=True)
+                hold_tables = hold_arcs.get((kind, related), {})
+                early_delays = [hold_tables[name] for name in ("cell_rise", "cell_fall") if name in hold_tables]
+                if len(early_delays) != 2:
+                    failures.append(f"{port}: no earliest clock-to-output from {related} in {hold_path.name}")
+                    continue
+                for name, table, early_table in zip(("rise", "fall"), delays, early_delays):
+                    if early_table.axes != table.axes:
+                        failures.append(f"{port}: {name} tables of the two views have different load axes")
+                    elif any(e > l for e, l in zip(early_table.values, table.values)):
+                        failures.append(f"{port}: earliest {name} from {related} later than the latest")
+                early = min(table.at_load(load, False) for table in early_delays)
+                record(port, "earliest output", early, arrivals[clock] - budget["min"][1], lower=True)
         else:
             failures.append(f"{port}: direction {direction} is not handled")
 
-    return library, arrivals, rows, failures
+    return f"{library}, {hold_library}", arrivals, rows, failures
 
 
 def main():
@@ -522,14 +554,14 @@ def main():
         left_out = exceptions(options.config, budgets, ports)
         print("liberty_check: frame of the mean clock arrival L at the registers, mode func")
         print("  input:  setup <= T - B - L, hold <= L + min budget")
-        print(f"  output: clock-to-output <= T - B + L at {budgets.load:g} fF, fastest >= L - min budget")
+        print(f"  output: clock-to-output <= T - B + L at {budgets.load:g} fF and the pin's capacitance,")
+        print("          earliest >= L - min budget")
         print("  constraints: worst of rise and fall (and of any slew axis); delays: interpolated at the")
-        print("  load, the latest for clock-to-output and the earliest for the fastest")
+        print("  load, the latest of the model and the earliest of its hold view (_min.lib)")
+        print("  setup and clock-to-output from the model, hold and earliest output from the hold view")
         clock, delay = budgets.inputs["hyp_valid"]["max"]
         print(f"  The frame is stricter for setup than T - B alone: an input with a {delay:g} ps budget on")
         print(f"  {clock} may take at most {budgets.clocks[clock] - delay:g} ps before L is taken off.")
-        print("  write_timing_model writes the latest clock-to-output only, so the fastest figure is")
-        print("  the earliest value of those tables and not the block's earliest path.")
         print("ports left out:")
         reasons = {}
         for port, reason in sorted(left_out.items()):

@@ -9,7 +9,7 @@ import sys
 
 source_dir, target_dir, port, value = sys.argv[1:]
 os.makedirs(target_dir, exist_ok=True)
-for name in ("rayl.v", "rayl_ss.arrival", "rayl_ff.arrival", "rayl_ff.lib"):
+for name in ("rayl.v", "rayl_ss.arrival", "rayl_ff.arrival", "rayl_ff.lib", "rayl_ss_min.lib", "rayl_ff_min.lib"):
     shutil.copy(os.path.join(source_dir, name), target_dir)
 
 text = open(os.path.join(source_dir, "rayl_ss.lib")).read()

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a copy of the views folder in which one port has no timing arcs in
-either model, which the Liberty check must reject.
+either model or either hold view, which the Liberty check must reject.
 Usage: liberty_no_arcs.py VIEWS_DIR OUT_DIR PORT"""
 import os
 import re
@@ -12,7 +12,7 @@ os.makedirs(target_dir, exist_ok=True)
 for name in ("rayl.v", "rayl_ss.arrival", "rayl_ff.arrival"):
     shutil.copy(os.path.join(source_dir, name), target_dir)
 
-for name in ("rayl_ss.lib", "rayl_ff.lib"):
+for name in ("rayl_ss.lib", "rayl_ff.lib", "rayl_ss_min.lib", "rayl_ff_min.lib"):
     text = open(os.path.join(source_dir, name)).read()
     start = text.index(f'pin("{port}") {{')
     end = text.index("\n    }\n", start)
