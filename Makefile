@@ -158,6 +158,26 @@ signoff: eco
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-no-return || { echo "make signoff: release 1.1 failed"; status=1; }; \
+	exit $$status
+
+# Release 1.1: the no-return ECO on the 1.0 layout, its sign-off and the own
+# checks on the ECO layout, the patched RTL and its synthesis
+.PHONY: signoff-no-return
+signoff-no-return:
+	status=0; \
+	$(MAKE) --no-print-directory eco-no-return-only || { echo "make signoff: eco-no-return failed"; exit 1; }; \
+	signoff run signoff/rayl_no_return.toml --out $(NR_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || \
+	  { echo "make signoff: signoff run of the ECO layout failed"; status=1; }; \
+	for check in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check RESULTS=$(NR_RESULTS) REPORTS=$(NR_RESULTS) \
+	    SPEF=$(NR_RESULTS)/6_final.spef SIGNOFF_PARASITICS=$(abspath $(NR_SIGNOFF_OUT))/parasitics || \
+	    { echo "make signoff: $$check failed on the ECO layout"; status=1; }; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -C $(NR_SRC) $$check || \
+	    { echo "make signoff: $$check failed on the patched design"; status=1; }; \
+	done; \
 	exit $$status
 
 # Own reports on a database (STAGE, default 6_final), run after the stage
@@ -259,8 +279,10 @@ views-only:
 	done
 	$(FLOW_ENV) VIEWS_DB=$(abspath $(VIEWS_LAYOUT))/6_final.odb VIEWS_LEF=$(abspath $(VIEWS_OUT))/rayl.lef $(OPENROAD) scripts/views/write_lef.tcl
 
+# The sign-off configuration names the block's constant outputs
+LIBERTY_CONFIG ?= signoff/rayl.toml
 liberty-check:
-	python3 scripts/views/check_liberty.py $(VIEWS_OUT)
+	python3 scripts/views/check_liberty.py $(VIEWS_OUT) --config $(LIBERTY_CONFIG)
 
 abstract-check:
 	$(FLOW_ENV) VIEWS_LEF=$(abspath $(VIEWS_OUT))/rayl.lef ABSTRACT_WORK=$(abspath $(VIEWS_OUT))/abstract_check $(OPENROAD) scripts/views/check_abstract.tcl
@@ -321,7 +343,8 @@ NR_LOGS := $(WORK)/logs/asap7/rayl/$(NR_VARIANT)
 NR_SIGNOFF_OUT ?= build/signoff/rayl_no_return
 NR_LIBS := $(foreach name,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 \
   SIMPLE_LVT_SS_nldm_211120,-liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(name).lib.gz)
-NR_ROUTE_INPUTS = $(NR_IN) $(NR_DIR)/logic.json flow/eco_no_return.tcl flow/eco_route.tcl
+NR_ROUTE_INPUTS = $(NR_IN) $(NR_DIR)/logic.json flow/eco_no_return.tcl flow/eco_route.tcl \
+  constraints/rayl_flow.sdc flow/final_pre.tcl
 .PHONY: eco-no-return eco-no-return-only eco-no-return-synth eco-no-return-logic eco-no-return-baseline
 
 eco-no-return: eco
@@ -351,6 +374,7 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	else \
 	  rm -f $(STAMPS)/eco_no_return.key; \
 	  $(FLOW_ENV) ECO_IN=$(abspath $(NR_IN)) ECO_OUT=$(NR_ROUTE) ECO_LOGIC=$(abspath $(NR_DIR))/logic.json \
+	    ECO_SDC=$(CURDIR)/constraints/rayl_flow.sdc \
 	    $(OPENROAD) flow/eco_no_return.tcl 2>&1 | tee $(NR_LOGS)/7_2_edit_route.log; \
 	  cp $(NR_ROUTE)/6_1_fill.odb $(NR_ROUTE)/6_final.odb; \
 	  cp $(basename $(NR_IN)).sdc $(NR_ROUTE)/6_final.sdc; \

@@ -8,7 +8,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 package require json
 
-foreach name {ECO_IN ECO_OUT ECO_LOGIC PLATFORM_DIR} {
+foreach name {ECO_IN ECO_OUT ECO_LOGIC ECO_SDC PLATFORM_DIR} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco: $name is not set"
     exit 1
@@ -140,12 +140,14 @@ foreach {iterm port bit} $cut_pins {
 }
 
 # Score bits 61 to 55: output buffers like the other score bits', in place of
-# the tie cells, which stay in place with nothing on their outputs
+# the tie cells. A tie cell stays where it is, on a net of its own with no
+# load, so that it is still part of the netlist.
 set port_buffer [[[[$block findNet {score_data[54]}] getFirstOutput] getInst] getMaster]
 for {set bit 0} {$bit < 7} {incr bit} {
   set port_net [$block findNet "score_data\[[expr {55 + $bit}]\]"]
   set tie [[$port_net getFirstOutput] getInst]
   [$tie findITerm L] disconnect
+  [$tie findITerm L] connect [odb::dbNet_create $block "eco_nr_tie_[expr {55 + $bit}]"]
   set buffer [odb::dbInst_create $block $port_buffer "eco_nr_output_[expr {55 + $bit}]"]
   set location [$tie getLocation]
   $buffer setLocation [lindex $location 0] [lindex $location 1]
@@ -270,10 +272,86 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set nets [dict values $touched]
+# Hold at FF on every input that the edit changed, from placement estimates.
+# The clock gates' enable condition is dropped from the sequential views, as
+# the timing ECO does, so that registers behind a gate are timed.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+file mkdir $::env(ECO_OUT)/liberty
+foreach vt {LVT SLVT RVT} {
+  foreach name [list AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz \
+      OA_${vt}_FF_nldm_211120.lib.gz SIMPLE_${vt}_FF_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/asap7sc7p5t_$name
+  }
+  set seq asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  set in [open $lib_dir/$seq]
+  set text [read $in]
+  close $in
+  if { [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text] == 0 } {
+    fail "no clock-gate condition found in $seq"
+  }
+  set out [open $::env(ECO_OUT)/liberty/$seq w]
+  puts -nonewline $out $text
+  close $out
+  read_liberty $::env(ECO_OUT)/liberty/$seq
+}
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46} {
+  read_liberty $lib_dir/$macro.lib
+}
+source $root/flow/final_pre.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+estimate_parasitics -placement
+
+set hold_margin 10
+set hold_pins {}
+foreach inst [$block getInsts] {
+  if { [string match *no_return* [$inst getName]] } {
+    lappend hold_pins $inst D $inst SI
+  }
+}
+foreach {name buddy_name d_port d_bit qn_port qn_bit} $new_flops {
+  lappend hold_pins [find_inst $buddy_name] SI
+}
+foreach {iterm port bit} $cut_pins {
+  lappend hold_pins [$iterm getInst] [[$iterm getMTerm] getName]
+}
+set hold_buffers 0
+foreach {inst pin_name} $hold_pins {
+  set name "[$inst getName]/$pin_name"
+  set pin [get_pins $name]
+  for {set round 0} {$round < 4} {incr round} {
+    set slack [get_property $pin slack_min]
+    if { $slack eq "INF" || $slack >= $hold_margin } {
+      break
+    }
+    note "hold: $name at [format %.1f $slack] ps, buffer eco_nr_hold_$hold_buffers"
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_nr_hold_$hold_buffers -net_name eco_nr_hold_net_$hold_buffers
+    touch [[$inst findITerm $pin_name] getNet]
+    incr hold_buffers
+    estimate_parasitics -placement
+  }
+  if { $slack ne "INF" && $slack < $hold_margin } {
+    note "hold: $name left at [format %.1f $slack] ps"
+  }
+}
+note "hold buffers: $hold_buffers"
+if { $hold_buffers > 0 } {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+set nets [dict keys $touched]
 note "nets to route: [llength $nets]"
-lassign [eco_route_end $nets] markers rerouted
-note "router markers $markers, nets rerouted $rerouted"
+lassign [eco_route_finish $nets $::env(ECO_OUT)] markers rerouted
+note "router markers $markers, nets rerouted [llength $rerouted]"
 
 write_db $::env(ECO_OUT)/6_1_fill.odb
 note "cells: [llength [$block getInsts]] (1.0: $start_insts)"
