@@ -333,6 +333,8 @@ eco-no-return-src:
 # patched RTL is synthesized in its copy for equivalence. The added gates are
 # mapped alone, an unchanged copy of the database is routed first as a
 # baseline, and then flow/eco_no_return.tcl edits and routes the database.
+# Its first pass runs the router a few iterations to find the held nets that
+# block the new routes, and each later pass releases them and routes in full.
 # The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
 # with sign-off's parasitics, in the flow variant eco_no_return.
 NR_IN ?= $(ECO_RESULTS)/6_final.odb
@@ -373,12 +375,48 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	  echo "eco-no-return: inputs unchanged, keeping $(NR_ROUTE)/6_final.odb"; \
 	else \
 	  rm -f $(STAMPS)/eco_no_return.key; \
-	  $(FLOW_ENV) ECO_IN=$(abspath $(NR_IN)) ECO_OUT=$(NR_ROUTE) ECO_LOGIC=$(abspath $(NR_DIR))/logic.json \
-	    ECO_SDC=$(CURDIR)/constraints/rayl_flow.sdc \
-	    $(OPENROAD) flow/eco_no_return.tcl 2>&1 | tee $(NR_LOGS)/7_2_edit_route.log; \
+	  release=$(NR_ROUTE)/eco_route_release.txt; \
+	  : > $$release; \
+	  for pass in 1 2 3; do \
+	    iterations=$$( (( pass == 1 )) && echo 3 || echo 20 ); \
+	    status=0; \
+	    $(FLOW_ENV) ECO_IN=$(abspath $(NR_IN)) ECO_OUT=$(NR_ROUTE) ECO_LOGIC=$(abspath $(NR_DIR))/logic.json \
+	      ECO_SDC=$(CURDIR)/constraints/rayl_flow.sdc ECO_ROUTE_RELEASE=$$release \
+	      ECO_ROUTE_ITERATIONS=$$iterations \
+	      $(OPENROAD) flow/eco_no_return.tcl > $(NR_LOGS)/7_2_edit_route_$$pass.log 2>&1 || status=$$?; \
+	    grep "^eco: \|^eco_route: " $(NR_LOGS)/7_2_edit_route_$$pass.log; \
+	    if (( status == 0 )); then break; fi; \
+	    if (( status != 2 || pass == 3 )); then \
+	      tail -20 $(NR_LOGS)/7_2_edit_route_$$pass.log; \
+	      echo "eco-no-return: pass $$pass ended with status $$status"; \
+	      exit 1; \
+	    fi; \
+	    cat $(NR_ROUTE)/eco_route_blocking.txt >> $$release; \
+	    echo >> $$release; \
+	    sort -u $$release | sed '/^$$/d' > $$release.new; \
+	    mv $$release.new $$release; \
+	  done; \
 	  cp $(NR_ROUTE)/6_1_fill.odb $(NR_ROUTE)/6_final.odb; \
 	  cp $(basename $(NR_IN)).sdc $(NR_ROUTE)/6_final.sdc; \
 	  echo "$$key" > $(STAMPS)/eco_no_return.key; \
 	fi
 	$(MAKE) --no-print-directory eco-only ECO_IN=$(NR_ROUTE)/6_final.odb ECO_VARIANT=$(NR_VARIANT) \
 	  ECO_SPEF_RUN=build/signoff/eco-no-return-spef
+
+# Release 1.1, after make signoff: the views from the ECO layout and their
+# checks against the 1.1 configuration, then its release bars
+NR_VIEWS_OUT ?= build/views_no_return
+NR_RELEASE_OUT ?= build/signoff/release_no_return
+.PHONY: release-no-return
+release-no-return:
+	status=0; \
+	$(MAKE) --no-print-directory views-only VIEWS_LAYOUT=$(NR_RESULTS) VIEWS_OUT=$(NR_VIEWS_OUT) || \
+	  { echo "make release-no-return: views-only failed"; status=1; }; \
+	$(MAKE) --no-print-directory liberty-check VIEWS_OUT=$(NR_VIEWS_OUT) \
+	  LIBERTY_CONFIG=signoff/rayl_no_return.toml || \
+	  { echo "make release-no-return: liberty-check failed"; status=1; }; \
+	$(MAKE) --no-print-directory abstract-check VIEWS_OUT=$(NR_VIEWS_OUT) || \
+	  { echo "make release-no-return: abstract-check failed"; status=1; }; \
+	signoff run signoff/rayl_no_return.toml --release --out $(NR_RELEASE_OUT) -j $(THREADS) || \
+	  { echo "make release-no-return: signoff run --release failed"; status=1; }; \
+	exit $$status

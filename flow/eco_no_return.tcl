@@ -348,14 +348,35 @@ if { $hold_buffers > 0 } {
   check_placement -verbose
 }
 
+# Held nets that blocked an earlier pass are routed as well.
+if { [info exists ::env(ECO_ROUTE_RELEASE)] && [file exists $::env(ECO_ROUTE_RELEASE)] } {
+  set in [open $::env(ECO_ROUTE_RELEASE)]
+  foreach name [split [string trim [read $in]] "\n"] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      fail "no net $name to release"
+    }
+    touch $net
+  }
+  close $in
+}
+if { [info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne "" } {
+  set ::eco_route_end_iteration $::env(ECO_ROUTE_ITERATIONS)
+}
+
 set nets [dict keys $touched]
 note "nets to route: [llength $nets]"
-lassign [eco_route_finish $nets $::env(ECO_OUT)] markers rerouted
-note "router markers $markers, nets rerouted [llength $rerouted]"
+lassign [eco_route_finish $nets $::env(ECO_OUT)] markers rerouted blocking
+note "router markers $markers, nets rerouted [llength $rerouted], held nets in markers [llength $blocking]"
+set out [open $::env(ECO_OUT)/eco_route_blocking.txt w]
+puts -nonewline $out [join $blocking "\n"]
+close $out
 
 write_db $::env(ECO_OUT)/6_1_fill.odb
 note "cells: [llength [$block getInsts]] (1.0: $start_insts)"
 close $log
+
+# Exit 2 asks for another pass with the blocking nets released.
 if { $markers != 0 } {
-  exit 1
+  exit [expr { [llength $blocking] > 0 ? 2 : 1 }]
 }

@@ -5,12 +5,16 @@
 # record "ECO routing baseline"). So every net that the ECO does not touch is
 # held: its wire is set aside and its shapes stand in as special wiring, which
 # the router treats as fixed. After the route the special shapes go and each
-# held net gets its own wire back unchanged.
+# held net gets its own wire back unchanged. A held net that blocks the new
+# routes cannot be moved, so the caller routes again with it released: a
+# second global route in one session leaves released nets unconnected
+# (DRT-0218), and the incremental one crashes on them.
 
 # Detailed router end iteration, as DETAILED_ROUTE_END_ITERATION in flow/route.mk
 if { ![info exists ::eco_route_end_iteration] } {
   set ::eco_route_end_iteration 20
 }
+
 
 # One checksum a signal net: its wire's opcodes and data, in encoding order
 proc eco_route_wire_sums { } {
@@ -86,9 +90,58 @@ proc eco_route_begin { } {
       lappend masters [$master getName]
     }
   }
+  # The timing ECO's R cells need fillers of their own implant next to them.
+  foreach name $masters {
+    foreach flavour {_ASAP7_75t_R _ASAP7_75t_SL _ASAP7_75t_L} {
+      set other [regsub {_ASAP7_75t_[A-Z]+$} $name $flavour]
+      if { $other ni $masters && [[ord::get_db] findMaster $other] ne "NULL" } {
+        lappend masters $other
+      }
+    }
+  }
   set ::eco_route_fillers $masters
   puts "eco_route: [llength [$block getInsts]] instances, fillers of [llength $masters] masters"
   remove_fillers
+}
+
+# A held net goes back to a signal net, with its pins and wire
+proc eco_route_release { net hold } {
+  lassign $hold wire terms
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  foreach term $terms {
+    $term connect $net
+  }
+  $wire attach $net
+}
+
+# Held nets named in a marker report, by their own name or by a pin
+proc eco_route_marker_nets { report held pin_nets } {
+  set names {}
+  set in [open $report]
+  foreach line [split [read $in] "\n"] {
+    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source $sources {
+      if { [regexp {^net:(.*)$} $source -> name] } {
+        lappend names $name
+      } elseif { [regexp {^iterm:(.*)$} $source -> pin] && [dict exists $pin_nets $pin] } {
+        lappend names [dict get $pin_nets $pin]
+      }
+    }
+  }
+  close $in
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net ne "NULL" && [dict exists $held $net] } {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 proc eco_route_finish { nets report_dir } {
@@ -110,45 +163,47 @@ proc eco_route_finish { nets report_dir } {
   }
 
   set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
 
   # Every other routed net is held
   set start [clock seconds]
   set held [dict create]
+  set pin_nets [dict create]
   foreach net [$block getNets] {
     if { [$net isSpecial] || [dict exists $touched [$net getName]] } {
       continue
     }
     set wire [$net getWire]
     if { $wire ne "NULL" } {
-      dict set held $net [list $wire [eco_route_hold_net $net $wire]]
+      set terms [eco_route_hold_net $net $wire]
+      dict set held $net [list $wire $terms]
+      foreach iterm $terms {
+        dict set pin_nets "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName]
+      }
     }
   }
   puts "eco_route: [dict size $held] nets held, [llength $nets] to route,\
     [expr { [clock seconds] - $start }] s"
 
-  # The stored guides of the first route would be read for every net.
   foreach net [$block getNets] {
     $net clearGuides
   }
-
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -allow_congestion -verbose
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt \
-    -droute_end_iter $::eco_route_end_iteration -verbose 1 \
-    -drc_report_iter_step 1
+  global_route -allow_congestion
+  set report $report_dir/eco_route_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter $::eco_route_end_iteration -verbose 1
   set markers [drt::detailed_route_num_drvs]
+
+  # Held nets that markers name, for the caller to route in a next pass
+  set blocking {}
+  if { $markers > 0 } {
+    foreach net [eco_route_marker_nets $report $held $pin_nets] {
+      lappend blocking [$net getName]
+    }
+  }
 
   # Held nets get their wires back
   dict for {net hold} $held {
-    lassign $hold wire terms
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    foreach term $terms {
-      $term connect $net
-    }
-    $wire attach $net
+    eco_route_release $net $hold
   }
 
   filler_placement $::eco_route_fillers
@@ -164,6 +219,7 @@ proc eco_route_finish { nets report_dir } {
   set out [open $report_dir/eco_route_nets.txt w]
   puts $out [join $rerouted "\n"]
   close $out
-  puts "eco_route: markers $markers, nets rerouted [llength $rerouted]"
-  return [list $markers $rerouted]
+  puts "eco_route: markers $markers, nets rerouted [llength $rerouted],\
+    held nets in markers [llength $blocking]"
+  return [list $markers $rerouted $blocking]
 }

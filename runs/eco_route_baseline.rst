@@ -2,33 +2,27 @@ Routing baseline for the routed ECO
 ===================================
 
 Release 1.1 adds cells to the routed 1.0 database and must reroute only the
-nets that it touches. ``flow/eco_route.tcl`` holds the two procedures that the
+nets that it touches. ``flow/eco_route.tcl`` holds the procedures that the
 ECO script calls around its edits, and ``flow/eco_route_baseline.tcl`` runs
-them on an unchanged copy of the release database
-(``build/orfs/results/asap7/rayl/eco/6_final.odb``, read only). The baseline
-passes only with 0 router markers and 0 nets rerouted. It does not pass yet.
+them on an unchanged copy of the release database. The baseline passes only
+with 0 router markers and 0 nets rerouted, and it now passes in about a
+minute (runs 3 to 7 below).
 
 ===========================================  ===========================================
 procedure                                    what it does
 ===========================================  ===========================================
 ``eco_route_begin``                          takes a checksum of every signal net's wire,
-                                             notes the filler masters, removes the
-                                             fillers, sets the flow's routing layers
-                                             (M2 to M7, clocks M4 to M7, adjustment 0.25)
-                                             and starts incremental global routing
-``eco_route_finish nets report_dir``         destroys the wires of ``nets``, ends
-                                             incremental global routing, runs the
-                                             detailed router with the flow's settings
-                                             (end iteration 20), puts the fillers back,
-                                             runs ``global_connect``, and returns
-                                             ``{markers nets_rerouted}``
+                                             notes the filler masters (with their R and
+                                             SL twins) and removes the fillers
+``eco_route_finish nets report_dir``         destroys the wires of ``nets``, holds every
+                                             other routed net, routes globally and in
+                                             detail with the flow's layers (M2 to M7,
+                                             clocks M4 to M7), releases held nets that
+                                             markers name and routes again, gives every
+                                             held net its wire back, puts the fillers
+                                             back and returns the markers and the list
+                                             of nets whose wire changed
 ===========================================  ===========================================
-
-A net counts as rerouted when the checksum of its wire (every opcode and
-datum of the ``dbWire``, in encoding order) differs from the one taken in
-``eco_route_begin``. The list goes to ``report_dir/eco_route_nets.txt`` and
-the router's markers to ``report_dir/eco_route_drc.rpt``. Walking all 81,072
-wires takes 14 s.
 
 Where the markers come from
 ---------------------------
@@ -109,18 +103,68 @@ elapsed                           9 min 27 s           49 s
 peak memory                       27.9 GB              not measured
 ================================  ===================  ===================
 
-Open
-----
+How the baseline passes
+-----------------------
 
-- The baseline has not passed. Neither run reached the end of the router's
-  first pass, so there is no marker count from the router itself on this
-  database, and the check has not yet been seen to fail on a bad input.
-  The baseline script destroys the wire of the net named in
-  ``ECO_ROUTE_BREAK`` for that test.
-- The next step is to find why the first pass asks for an access point on a
-  net that it keeps, and to get past it without rerouting that net. The fix that sign-off's notes give for
-  DRT-1231 (destroying those nets' wires) reroutes them, which the baseline
-  counts as a failure.
-- The first pass visits the whole die even with nothing dirty, because the
-  router always runs iteration 0 over every worker. Run 1 reached 20% in
-  4 minutes, so a clean pass should take about 20 minutes.
+The cure is to keep the router away from every wire that the ECO does not
+touch. ``eco_route_finish`` now holds each such net: its ``dbWire`` is
+detached and kept, its shapes are copied as special wiring (one ``dbSBox`` a
+segment or via), its cell pins are taken off it, and the net is marked
+special. The router treats special wiring as fixed, so it neither checks one
+held shape against another nor reroutes them. After the route the special
+wiring goes, the pins are connected again and the kept wire is attached
+unchanged. Holding all 81,072 nets takes about 12 s.
+
+Four faults had to be found on the way, one run each (runs 3 to 6, 4 or 8
+threads, the release database):
+
+- With every net held the global router routed nothing, and the detailed
+  router stopped on the first route's guides, which the database still
+  carries (``DRT-0218 Guide is not connected to design``). Every net's guides
+  are now cleared first.
+- With nothing left to route, the detailed router stops
+  (``DRT-0626 Guide loading failed``). The baseline therefore routes one
+  scratch net between two scratch buffers, placed in free space at the
+  middle of the core with every other cell locked, and takes them out again
+  before the comparison. The check leaves that one net out and fails if it
+  was not routed.
+- The router crashed writing access points back to the held nets' pins
+  (``odb::dbITerm::setAccessPoint`` in ``updateDbAccessPoints``). Running
+  ``pin_access`` first with ``-no_pin_access`` on the router stopped it with
+  ``DRT-1231`` on ``u_tri_test.u_late[4]/SE``, the pin of run 1. Taking the
+  held nets' cell pins off the nets cured both. Taking their ports off as
+  well crashed the router in ``processBTermsAboveTopLayer``, so ports stay.
+- ``filler_placement`` stopped with ``DPL-0050 No fillers found for RVTN``,
+  since the timing ECO's R cells need R fillers beside them. The filler list
+  now carries the R and SL twin of each filler master found.
+
+Run 7 passed::
+
+    eco_route: 81072 nets held, 1 to route, 13 s
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_route: markers 0, nets rerouted 1
+    eco_route_baseline: PASS, 0 markers, 0 nets rerouted, 1.0 min
+
+The one net rerouted is the scratch net. The whole run took 1 min 05 s with
+4 threads.
+
+Bad input: with ``ECO_ROUTE_BREAK=net6189`` the baseline destroys that net's
+wire after the checksums are taken and does not list it. The router then
+routes it as an unheld net with no wire, and the check fails::
+
+    eco_route: markers 0, nets rerouted 2
+    eco_route_baseline: FAIL, 0 markers, 1 nets rerouted (net6189), scratch net routed 1, 1.5 min
+
+================================  ===========  ===========  ===========
+figure                            run 1        run 7        bad input
+================================  ===========  ===========  ===========
+nets held                         none         81,072       81,071
+router markers                    stopped      0            0
+nets rerouted (scratch net out)   --           0            1
+elapsed                           9 min 27 s   1 min 05 s   1 min 30 s
+================================  ===========  ===========  ===========
+
+The mechanism of the first markers inside the router is still not traced.
+The baseline shows only that the held database gives the router nothing to
+flag and that every held net comes back bit for bit.
+
