@@ -189,6 +189,36 @@ dict for {port_name port} [dict get $module ports] {
   }
 }
 
+# An input that feeds more than a few added gates gets a buffer of its own,
+# so that the 1.0 driver, often a scan flop's QN, keeps its load.
+set loads [dict create]
+dict for {cell_name cell} [dict get $module cells] {
+  dict for {pin bits} [dict get $cell connections] {
+    dict incr loads [lindex $bits 0]
+  }
+}
+set buffers 0
+dict for {port_name port} [dict get $module ports] {
+  if { [dict get $port direction] ne "input" } {
+    continue
+  }
+  foreach bit [lsort -unique [dict get $port bits]] {
+    if { ![dict exists $loads $bit] || [dict get $loads $bit] <= 3 } {
+      continue
+    }
+    set master [$db findMaster [expr { [dict get $loads $bit] > 12 ? "BUFx6f_ASAP7_75t_L" \
+      : "BUFx4f_ASAP7_75t_L" }]]
+    set buffer [odb::dbInst_create $block $master "eco_nr_cell_buffer_$buffers"]
+    set net [odb::dbNet_create $block "eco_nr_fanout_$buffers"]
+    [$buffer findITerm A] connect [dict get $bit_nets $bit]
+    [$buffer findITerm Y] connect $net
+    dict set bit_nets $bit $net
+    touch $net
+    incr buffers
+  }
+}
+note "input buffers: $buffers"
+
 set added 0
 dict for {cell_name cell} [dict get $module cells] {
   set master [$db findMaster [dict get $cell type]]
