@@ -55,7 +55,7 @@ proc pin_net { inst_name pin } {
 }
 
 set start_insts [llength [$block getInsts]]
-eco_route_begin
+eco_route_begin $::env(ECO_OUT)
 
 # Boundary of the added logic in the 1.0 netlist
 set scorer u_range_scorer

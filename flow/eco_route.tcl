@@ -16,6 +16,8 @@ if { ![info exists ::eco_route_end_iteration] } {
 }
 
 
+set ::eco_route_dir [file dirname [file normalize [info script]]]
+
 # One checksum a signal net: its wire's opcodes and data, in encoding order
 proc eco_route_wire_sums { } {
   set sums [dict create]
@@ -38,7 +40,7 @@ proc eco_route_wire_sums { } {
   return $sums
 }
 
-# A net's wire shapes as special wiring. Its cell pins are taken off it, since
+# A net's wire shapes and patches as special wiring. Its cell pins are taken off it, since
 # the router otherwise looks for access points on the pins of special nets and
 # crashes writing them back (odb::dbITerm::setAccessPoint). Its ports stay on
 # it, since a port without a net crashes the router too.
@@ -68,6 +70,15 @@ proc eco_route_hold_net { net wire } {
   odb::delete_dbWirePathItr $paths
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $path_shape
+
+  # Patches are no path shapes, so they come from the DEF.
+  set tech [[ord::get_db] getTech]
+  if { [dict exists $::eco_route_patches [$net getName]] } {
+    foreach patch [dict get $::eco_route_patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    }
+  }
   $wire detach
   set terms {}
   foreach iterm [$net getITerms] {
@@ -78,9 +89,25 @@ proc eco_route_hold_net { net wire } {
   return $terms
 }
 
-proc eco_route_begin { } {
+proc eco_route_begin { work_dir } {
   set block [ord::get_db_block]
   set ::eco_route_sums [eco_route_wire_sums]
+
+  # Patch rectangles of the routed nets, which a held net must keep
+  file mkdir $work_dir
+  write_def $work_dir/eco_route_start.def
+  exec python3 $::eco_route_dir/eco_route_patches.py $work_dir/eco_route_start.def \
+    $work_dir/eco_route_patches.txt
+  set ::eco_route_patches [dict create]
+  set in [open $work_dir/eco_route_patches.txt]
+  foreach line [split [read $in] "\n"] {
+    if { $line ne "" } {
+      dict lappend ::eco_route_patches [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $in
+  file delete $work_dir/eco_route_start.def
+  puts "eco_route: patches of [dict size $::eco_route_patches] nets"
 
   # Filler masters, to put back the same kinds after the route
   set masters {}

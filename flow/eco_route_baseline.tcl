@@ -16,7 +16,7 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_route.tcl]
 set start [clock seconds]
-eco_route_begin
+eco_route_begin $::env(ECO_OUT)
 
 # A net named in ECO_ROUTE_BREAK loses its wire here, as a faulty edit would
 # leave it, and is not passed on to the router's list.
