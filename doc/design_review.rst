@@ -149,3 +149,46 @@ The last column names the test or run that covers the case.
        empty.
      - bench ``+test=reconfig``: ``run`` toggled, and a configuration reset,
        each followed by a new configuration with hypotheses always offered
+   * - E1
+     - Release 1.1 changes the scorer as an ECO on the routed 1.0 database.
+       The detailed router, given that database back, flags about a
+       thousand spacing markers on nets that the change never touches, and
+       a routed ECO cannot converge (timing ECO runs 2 and 3).
+     - high
+     - ``make eco-no-return`` first routes an unchanged copy of the 1.0
+       database the way the ECO does, with every untouched net held as fixed
+       special wiring and given its own wire back, and fails unless that
+       gives 0 markers and 0 nets rerouted.
+     - ``make eco-no-return-baseline`` (run record "Routing baseline for the
+       routed ECO", runs 7 and the bad input), and its pass inside each
+       ``make signoff``
+   * - E2
+     - The 1.0 Liberty models carry only the latest clock-to-output (at SS
+       ``score_data[0]`` at 697 ps, earliest change 464 ps), so the SoC
+       cannot time hold at its capture registers at either corner.
+     - medium
+     - A hold view beside each model with the earliest clock-to-output of
+       every output, and ``make liberty-check`` at both corners against the
+       0 ps output hold budget, with the configuration's port list.
+     - ``make liberty-check`` on the 1.0 views and its bad inputs (run record
+       "Hand-off views", "Hold views of the Liberty models"), and in ``make
+       release-no-return`` on the ECO layout's views
+   * - E3
+     - Two layouts, 1.0 and the ECO's, could each pass in its own run while
+       the other had moved on, and nothing would show it.
+     - medium
+     - One ``make signoff`` signs off the 1.0 layout and then builds and
+       signs off the ECO layout, with the own checks on both, and fails if
+       any part fails.
+     - ``make signoff`` in a clean clone (run record "make signoff from an
+       empty build folder", eighth run)
+   * - E4
+     - The ECO's new flops could miss the scan chains or sit on another
+       clock than the patched RTL gives them, and equivalence, which compares
+       with scan enable low, would not show it.
+     - medium
+     - Each new flop takes the clock, scan enable and chain position of a
+       1.0 flop of its own register group, and the scan shift runs through
+       every chain of the ECO layout.
+     - ``make scan-shift`` on the ECO layout in ``make signoff``, and the
+       equivalence and clock checks of ``signoff/rayl_no_return.toml``

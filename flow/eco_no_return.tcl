@@ -378,6 +378,104 @@ if { $hold_buffers > 0 } {
   check_placement -verbose
 }
 
+# A 1.0 wire on M1, or on M2 over a new cell with M2 shapes (a scan flop's
+# pins), runs into the cell's own metal, which the router, seeing both as
+# fixed, does not check. Such nets are routed again.
+set grid 2000
+set cells [dict create]
+set m2_masters [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match eco_nr_* $name] && ![string match *no_return* $name] } {
+    continue
+  }
+  set master [$inst getMaster]
+  if { ![dict exists $m2_masters [$master getName]] } {
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    set has_m2 0
+    foreach box $boxes {
+      if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2" } {
+        set has_m2 1
+      }
+    }
+    dict set m2_masters [$master getName] $has_m2
+  }
+  set layers [expr { [dict get $m2_masters [$master getName]] ? {M1 M2} : {M1} }]
+  set box [$inst getBBox]
+  for {set gx [expr {[$box xMin] / $grid}]} {$gx <= [$box xMax] / $grid} {incr gx} {
+    for {set gy [expr {[$box yMin] / $grid}]} {$gy <= [$box yMax] / $grid} {incr gy} {
+      foreach layer $layers {
+        dict lappend cells "$layer,$gx,$gy" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+proc over_new_cell { layer x1 y1 x2 y2 } {
+  for {set gx [expr {$x1 / $::grid}]} {$gx <= $x2 / $::grid} {incr gx} {
+    for {set gy [expr {$y1 / $::grid}]} {$gy <= $y2 / $::grid} {incr gy} {
+      if { ![dict exists $::cells "$layer,$gx,$gy"] } {
+        continue
+      }
+      foreach box [dict get $::cells "$layer,$gx,$gy"] {
+        lassign $box bx1 by1 bx2 by2
+        if { $x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set covering 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]] } {
+    continue
+  }
+  set over 0
+  $paths begin $wire
+  while { !$over && [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set low [[$via getBottomLayer] getName]
+      } else {
+        set low [[$shape getTechLayer] getName]
+      }
+      if { $low in {M1 M2} && [over_new_cell $low [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
+        set over 1
+        break
+      }
+    }
+  }
+  if { !$over && [dict exists $::eco_route_patches [$net getName]] } {
+    foreach patch [dict get $::eco_route_patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      if { $layer in {M1 M2} && [over_new_cell $layer $x1 $y1 $x2 $y2] } {
+        set over 1
+        break
+      }
+    }
+  }
+  if { $over } {
+    touch $net
+    incr covering
+  }
+}
+note "1.0 nets over new cells: $covering"
+
 # Held nets that blocked an earlier pass are routed as well.
 if { [info exists ::env(ECO_ROUTE_RELEASE)] && [file exists $::env(ECO_ROUTE_RELEASE)] } {
   set in [open $::env(ECO_ROUTE_RELEASE)]

@@ -281,3 +281,15 @@ ECO                               the same 19 resizes (after: setup SS
 
 ``make release`` followed in the same clone (run record "Hand-off views,
 stage slack and fan-out on the sign-off layout", section "Release run").
+
+Runs for release 1.1
+--------------------
+
+From commit ``82adb16`` on, ``make signoff`` goes on from the 1.0 part to the
+no-return ECO and its sign-off (``make signoff-no-return``). Two clean-clone
+runs were started and stopped on purpose before they reached the ECO part,
+because the ECO stage changed under them: at ``82adb16`` (stopped in the 1.0
+detailed route) the added logic still loaded a scan flop's QN with 13 gates,
+and at ``d2809c3`` (stopped in placement) the held nets still lacked their
+patches (run record "No-return ECO"). The eighth run, at ``cf7399c``, is
+described below.

@@ -37,3 +37,7 @@ make_signoff_run6_route,route,,,,,0,
 signoff_make_signoff_run6,signoff,24.2,,5.9,,0,11140
 make_signoff_run7_route,route,,,,,0,
 signoff_make_signoff_run7,signoff,24.2,,5.9,,0,11140
+eco_no_return_trial_run1,eco_route,,,,,30,
+eco_no_return_make1,eco,-33.8,,5.4,,0,
+eco_no_return_make2_signoff,signoff,24.2,,5.8,,12,
+eco_no_return_b_signoff,signoff,24.1,,5.9,,14,11169

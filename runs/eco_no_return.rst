@@ -1,0 +1,143 @@
+No-return ECO (release 1.1)
+===========================
+
+Release 1.1 skips no-return beams in the score (specification, "Scoring" and
+"No-return ECO"). The change is made on release 1.0's signed-off database
+(``build/orfs/results/asap7/rayl/eco/6_final.odb``, the timing ECO's) by
+``make eco-no-return``, whose netlist edit is ``flow/eco_no_return.tcl`` and
+whose routing is ``flow/eco_route.tcl``. The estimates in the specification
+(220 cells added, 310 nets rerouted, 0 moved) were committed before the first
+routed run, and ``signoff/rayl_no_return.toml`` bounds the figures at twice
+them.
+
+Netlist edit without routing
+----------------------------
+
+Synthesis of the patched RTL gives exactly 31 new registers and renames none,
+once the stage 6 mask is written as ``lookup & {24{!no_return_stage5}}``: the
+first form, ``no_return_stage5 ? '0 : lookup``, made Yosys infer a
+synchronous reset on the 24 ``entry_stage6`` registers and rename them
+``$_SDFF_PP0_``, which would have forced a rename in the layout. The added
+logic, synthesized alone from ``flow/eco_no_return_logic.sv``, maps to 172
+cells. A trial edit of the release database without routing was checked by
+sign-off against the patched synthesis::
+
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  equiv        6 of 6 items passed, 49 s
+    PASS  rtl          ... (3 passed)
+    PASS  frozen       5 of 5 items passed, 106 s
+    figures: cells_added=224 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=0
+
+The seven removed cells were the tie cells of ``score_data[61:55]``, which
+then drove nothing and dropped out of the netlist although they stayed in
+place. Each now keeps a net of its own with no load. Placement estimates at
+FF showed ``no_return_stage5`` at -11.5 ps of hold (its D is one inverter
+from ``no_return_stage4``, on another gated clock), so the edit adds hold
+buffers (``BUFx2_ASAP7_75t_R``) on its changed inputs until they have 10 ps
+at FF; two were needed, at -11.5 and -0.2 ps.
+
+Routing
+-------
+
+Run 1 routed the 308 touched nets with every other net held as special
+wiring (run record "Routing baseline for the routed ECO"). The router went
+from 1,175 markers to 278, 223, 49 and 37, then stayed near 30 for five
+iterations at 2 to 3 minutes each, so we stopped it. The markers were shorts
+between new routes and held wires next to the new cells, which the router
+cannot move.
+
+Run 2 released the held nets that markers name and routed again in the same
+session. A second full global route left them unconnected
+(``DRT-0218 Guide is not connected to design``), and the incremental global
+route crashed in ``grt::GlobalRouter::addDirtyNet`` when their pins were
+connected again. So the stage now routes in passes of whole sessions: the
+first pass runs the router for 3 iterations and lists the held nets in its
+markers (73 markers, 27 nets), and the next pass repeats the same edit with
+those nets routed too.
+
+Run 3 was that second pass, by hand::
+
+    eco_route: 80950 nets held, 329 to route, 14 s
+    [INFO DRT-0199]   Number of violations = 1668.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_route: markers 0, nets rerouted 334, held nets in markers 0
+
+The whole stage by make
+-----------------------
+
+The first ``make eco-no-return-only`` (6 threads, 28 min 37 s) routed the
+edit clean in two passes, but the timing ECO that follows found::
+
+    eco: before: setup slow -33.8 ps, hold fast 5.4 ps, hold slow 15.8 ps
+    eco: before: 21 pins over their max slew at the slow corner
+    eco: after: setup slow -941.6 ps, hold fast 5.4 ps, hold slow 15.8 ps
+
+The 21 pins were loads of ``_012403_``, the QN of the scan flop
+``tag_stage6[1]``, which drives 7 gates in 1.0 and got 13 more from the added
+logic. Its slew swaps (13 added cells and one flop to R) then left setup at
+-941.6 ps. We did not trace that number further, since its cause was clear:
+an input of the added logic that feeds more than three of its gates now gets
+a buffer of its own (``BUFx4f``, or ``BUFx6f`` above twelve loads). Eight were
+needed. The second run (43 min 19 s) then needed three routing passes::
+
+    eco: router markers 39, nets rerouted 323, held nets in markers 16
+    eco: router markers 3, nets rerouted 339, held nets in markers 1
+    eco: router markers 0, nets rerouted 340, held nets in markers 0
+
+and the timing ECO made no change::
+
+    eco: before: setup slow 24.2 ps, hold fast 5.8 ps, hold slow 15.6 ps
+    eco: before: 0 pins over their max slew at the slow corner
+
+Sign-off of the first ECO layout
+--------------------------------
+
+``signoff run signoff/rayl_no_return.toml`` on that layout passed lock,
+design, bench (15 of 15), size, structure, placement, grid, crossings, equiv,
+coverage, frozen, parasitics, electrical, slack (36 of 36), corners, macros,
+exceptions, constrained, clocks, sdc and ir, and the own clock report, Vt and
+utilization report, scan shift and both four-state checks passed on it. lvs
+failed::
+
+    FAIL  lvs          6 of 7 items passed, 288 s
+            fail shorts: 18 shorts: _001922_ to _001994_ to _003977_ to _003997_,
+            _002001_ to eco_nr_no_returns_d_6, _001998_ to _039584_ to
+            eco_nr_no_returns_d_14, ...
+
+The router had reported 0 markers, so the shorts were against something it
+did not see. The held nets' special wiring was built from the wire's path
+shapes, and the path iterator gives no shape for a patch (a ``RECT`` in the
+wire, 125,320 of them on 56,718 nets in the release DEF). The router saw
+none of them and routed through some. Held nets now also carry their patches,
+read from a DEF of the database written at the start of the stage
+(``flow/eco_route_patches.py``). The baseline passes with them as before.
+
+Second ECO layout: patches held
+-------------------------------
+
+With the patches held the stage again needed three passes (37, 6 and 0
+markers, 339 nets rerouted), and the timing ECO again made no change (setup
+at SS +24.1 ps, hold at FF +5.7 ps). Sign-off still found 20 shorts, nearly
+the same nets as before::
+
+    FAIL  lvs          6 of 7 items passed, 346 s
+            fail shorts: 20 shorts: _001922_ to _001994_ to _003997_ to _065051_,
+            _002001_ to eco_nr_no_returns_d_6, ...
+
+The router's own checker on the finished database, in a box of 14 by 14 um
+around the new accumulator counts, showed where they are::
+
+    violation type: Short
+        srcs: net:_003957_ inst:u_range_scorer.g_acc\[3\].no_returns\[0\]$_SDFF_PP0_
+        bbox = (154.8850, 23.5620) - (155.4530, 23.5800) on Layer M2
+    violation type: Short
+        srcs: net:net6061 inst:u_range_scorer.g_acc\[3\].no_returns\[0\]$_SDFF_PP0_
+
+A scan flop has M2 shapes of its own (its D, SI and QN pins). The new flops
+sit in space that was free in 1.0, under M2 wires of 1.0 nets that were held.
+The router sees both the held wire and the cell as fixed, so it checks
+neither against the other, and the shorts reach the GDS. The fix routes again
+every 1.0 net with an M1 shape over a new cell, or an M2 shape over a new
+cell that has M2 shapes (75 nets in a trial edit, so 391 nets are routed
+instead of 316).
