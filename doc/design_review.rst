@@ -180,8 +180,9 @@ The last column names the test or run that covers the case.
      - One ``make signoff`` signs off the 1.0 layout and then builds and
        signs off the ECO layout, with the own checks on both, and fails if
        any part fails.
-     - ``make signoff`` in a clean clone (run record "make signoff from an
-       empty build folder", eighth run)
+     - not yet covered: no ``make signoff`` of release 1.1 in a clean clone
+       has completed (run record "make signoff from a clean checkout",
+       "Runs for release 1.1")
    * - E4
      - The ECO's new flops could miss the scan chains or sit on another
        clock than the patched RTL gives them, and equivalence, which compares

@@ -141,3 +141,57 @@ neither against the other, and the shorts reach the GDS. The fix routes again
 every 1.0 net with an M1 shape over a new cell, or an M2 shape over a new
 cell that has M2 shapes (75 nets in a trial edit, so 391 nets are routed
 instead of 316).
+
+Third ECO layout: nets over new cells released
+----------------------------------------------
+
+With the 75 nets over new cells routed too, the stage took two passes (61
+and 0 markers, 411 nets in its own wire comparison) and the timing ECO again
+made no change (setup at SS +24.2 ps, hold at FF +5.8 ps). Sign-off::
+
+    PASS  lvs          7 of 7 items passed, 261 s
+    FAIL  drc          3 of 5 items passed, 744 s
+            fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 7 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    FAIL  routing      5 of 8 items passed, 879 s
+            fail rules/Corner_Spacing/M2: 18 ...
+            fail rules/Corner_Spacing/M3: 40 ...
+            fail rules/Lef58EolKeepOut/M2: 3 ... _039577_ and inst:u_range_scorer.g_acc[0].no_returns[3]$_SDFF_PP0_
+    SIGNOFF FAIL rayl_no_return (not signed off): 27 passed; failed: routing, drc
+
+The shorts are gone. What is left is corner-to-corner spacing between a
+rerouted wire and a held one, some of it far from the new cells where
+rerouted scan-chain and clock nets run (65.5, 79.6 um), and one held M2 wire
+within the end-of-line keep-out of a new flop's pin. The router checks
+shorts and plain spacing against special wiring but, as these show, not
+corner spacing, and the release rule above looks only for overlap, not for
+a keep-out distance. Both are open (``signoff/pending``). The next step is
+to release held nets found by the router's own checker around the rerouted
+wires, in a further pass, and to widen the over-cell test by the keep-out.
+
+================================  ============  ============  ============
+sign-off of the ECO layout        first         second        third
+================================  ============  ============  ============
+held patches                      no            yes           yes
+nets over new cells released      no            no            75
+routing passes (last markers)     3 (0)         3 (0)         2 (0)
+cells added / moved / removed     --            220 / 0 / 0   220 / 0 / 0
+nets rerouted (sign-off)          --            332           404
+setup SS / hold FF                24.2 / 5.8    24.1 / 5.9    24.2 / 5.9
+lvs shorts                        18            20            0
+routing: shorts                   37            39            0
+routing: corner spacing           58            59            58
+routing: end of line              32            28            3
+drc misses (M2.S.6, M3.S.6)       12            14            9
+checks passed                     26            26            27
+================================  ============  ============  ============
+
+The own checks passed on the third layout: clock report at SS and FF, stage
+slack (setup at SS box stage 1 +24.2 ps, triangle stage 9 +64.6 ps; hold at
+FF box stage 4 +9.8 ps, triangle stage 2 +8.8 ps), Vt and utilization (SLVT
+5.7%), scan shift (8 chains, 1,720 shifts), and the four-state checks on the
+patched RTL and its synthesis (run on the first layout's copy, which is the
+same patched source). The third layout was made by the stage's commands run
+by hand into the flow variant ``eco_no_return_c``, with the edit of commit
+``2a296f0``; ``make eco-no-return`` itself was run on the second layout's
+scripts (commit ``d2809c3``, 43 min 19 s).

@@ -291,5 +291,9 @@ runs were started and stopped on purpose before they reached the ECO part,
 because the ECO stage changed under them: at ``82adb16`` (stopped in the 1.0
 detailed route) the added logic still loaded a scan flop's QN with 13 gates,
 and at ``d2809c3`` (stopped in placement) the held nets still lacked their
-patches (run record "No-return ECO"). The eighth run, at ``cf7399c``, is
-described below.
+patches (run record "No-return ECO"). The eighth run, at ``cf7399c``, died
+in the 1.0 detailed route, 19 min 28 s in, when the kernel's out-of-memory
+killer stopped the router (``Command terminated by signal 9``, 26.0 GB at
+its peak) while ECO trial runs and a sign-off run shared the machine. No
+clean-clone run of release 1.1 has completed yet, so one ``make signoff``
+for both layouts has not been shown.
