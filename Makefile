@@ -335,10 +335,14 @@ eco-no-return-src:
 # baseline, and then flow/eco_no_return.tcl edits and routes the database.
 # Its first pass runs the router a few iterations to find the held nets that
 # block the new routes, and each later pass releases them and routes in full.
+# After each pass the router's checker reads the areas of the rerouted wires
+# and new cells, and the held nets in its markers are released too; a pass
+# with no such marker ends the loop (at most NR_PASSES).
 # The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
 # with sign-off's parasitics, in the flow variant eco_no_return.
 NR_IN ?= $(ECO_RESULTS)/6_final.odb
 NR_VARIANT := eco_no_return
+NR_PASSES := 8
 NR_ROUTE := $(WORK)/results/asap7/rayl/$(NR_VARIANT)_route
 NR_RESULTS := $(WORK)/results/asap7/rayl/$(NR_VARIANT)
 NR_LOGS := $(WORK)/logs/asap7/rayl/$(NR_VARIANT)
@@ -377,7 +381,7 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	  rm -f $(STAMPS)/eco_no_return.key; \
 	  release=$(NR_ROUTE)/eco_route_release.txt; \
 	  : > $$release; \
-	  for pass in 1 2 3; do \
+	  for pass in $$(seq $(NR_PASSES)); do \
 	    iterations=$$( (( pass == 1 )) && echo 3 || echo 20 ); \
 	    status=0; \
 	    $(FLOW_ENV) ECO_IN=$(abspath $(NR_IN)) ECO_OUT=$(NR_ROUTE) ECO_LOGIC=$(abspath $(NR_DIR))/logic.json \
@@ -386,7 +390,7 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	      $(OPENROAD) flow/eco_no_return.tcl > $(NR_LOGS)/7_2_edit_route_$$pass.log 2>&1 || status=$$?; \
 	    grep "^eco: \|^eco_route: " $(NR_LOGS)/7_2_edit_route_$$pass.log; \
 	    if (( status == 0 )); then break; fi; \
-	    if (( status != 2 || pass == 3 )); then \
+	    if (( status != 2 || pass == $(NR_PASSES) )); then \
 	      tail -20 $(NR_LOGS)/7_2_edit_route_$$pass.log; \
 	      echo "eco-no-return: pass $$pass ended with status $$status"; \
 	      exit 1; \

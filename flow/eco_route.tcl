@@ -9,6 +9,14 @@
 # routes cannot be moved, so the caller routes again with it released: a
 # second global route in one session leaves released nets unconnected
 # (DRT-0218), and the incremental one crashes on them.
+#
+# The router does not check the corner spacing of its new wires against held
+# special wiring, nor a held wire against a new cell's end-of-line keep-out
+# (run record "No-return ECO", third ECO layout). So once the held nets have
+# their wires back, the router's own checker (drt::check_drc) runs over every
+# area that a rerouted wire or a new cell covers, and each held net in a
+# marker there is released for the next pass. Markers between held nets and
+# 1.0 cells alone stand in the release database already and are not counted.
 
 # Detailed router end iteration, as DETAILED_ROUTE_END_ITERATION in flow/route.mk
 if { ![info exists ::eco_route_end_iteration] } {
@@ -92,6 +100,10 @@ proc eco_route_hold_net { net wire } {
 proc eco_route_begin { work_dir } {
   set block [ord::get_db_block]
   set ::eco_route_sums [eco_route_wire_sums]
+  set ::eco_route_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_route_insts [$inst getName] 1
+  }
 
   # Patch rectangles of the routed nets, which a held net must keep
   file mkdir $work_dir
@@ -152,7 +164,9 @@ proc eco_route_marker_nets { report held pin_nets } {
     if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
       continue
     }
-    foreach source $sources {
+    # Split on white space: read as a Tcl list, the names would lose their
+    # escapes (u_range_scorer.lookup\[6\]) and match no net.
+    foreach source [regexp -all -inline {\S+} $sources] {
       if { [regexp {^net:(.*)$} $source -> name] } {
         lappend names $name
       } elseif { [regexp {^iterm:(.*)$} $source -> pin] && [dict exists $pin_nets $pin] } {
@@ -169,6 +183,203 @@ proc eco_route_marker_nets { report held pin_nets } {
     }
   }
   return $nets
+}
+
+# Check areas: the tiles (CHECK_TILE square) that a rerouted wire or a new
+# cell covers, widened by CHECK_HALO, merged along each band of tiles into
+# boxes of at most CHECK_AREA, since the checker's memory follows its box's
+# area (about 3 GB for 1,200 um2 on this block).
+set ::eco_route_check_tile 5000
+set ::eco_route_check_halo 500
+set ::eco_route_check_band 8
+set ::eco_route_check_area 1500000000
+
+proc eco_route_check_boxes { nets insts } {
+  set block [ord::get_db_block]
+  set tile $::eco_route_check_tile
+  set halo $::eco_route_check_halo
+  set die [$block getDieArea]
+  set marked [dict create]
+  set rects {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+  }
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set c1 [expr { max(0, ($x1 - $halo - [$die xMin]) / $tile) }]
+    set c2 [expr { ($x2 + $halo - [$die xMin]) / $tile }]
+    set r1 [expr { max(0, ($y1 - $halo - [$die yMin]) / $tile) }]
+    set r2 [expr { ($y2 + $halo - [$die yMin]) / $tile }]
+    for { set c $c1 } { $c <= $c2 } { incr c } {
+      for { set r $r1 } { $r <= $r2 } { incr r } {
+        dict set marked $c,$r 1
+      }
+    }
+  }
+  # Bands of rows; in each band, runs of columns with a marked tile
+  set bands [dict create]
+  dict for {key -} $marked {
+    lassign [split $key ,] c r
+    set band [expr { $r / $::eco_route_check_band }]
+    dict lappend bands $band [list $c $r]
+  }
+  set boxes {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    set columns [dict create]
+    foreach cell [dict get $bands $band] {
+      lassign $cell c r
+      if { [dict exists $columns $c] } {
+        lassign [dict get $columns $c] lo hi
+        dict set columns $c [list [expr { min($lo, $r) }] [expr { max($hi, $r) }]]
+      } else {
+        dict set columns $c [list $r $r]
+      }
+    }
+    set run {}
+    foreach c [concat [lsort -integer [dict keys $columns]] end] {
+      if { $run ne "" } {
+        lassign $run c1 c2 lo hi
+        if { $c ne "end" && $c == $c2 + 1 } {
+          lassign [dict get $columns $c] l h
+          set l [expr { min($lo, $l) }]
+          set h [expr { max($hi, $h) }]
+          if { ($c + 1 - $c1) * $tile * ($h + 1 - $l) * $tile <= $::eco_route_check_area } {
+            set run [list $c1 $c $l $h]
+            continue
+          }
+        }
+        lappend boxes [list [expr { [$die xMin] + $c1 * $tile }] [expr { [$die yMin] + $lo * $tile }] \
+          [expr { min([$die xMax], [$die xMin] + ($c2 + 1) * $tile) }] \
+          [expr { min([$die yMax], [$die yMin] + ($hi + 1) * $tile) }]]
+      }
+      if { $c ne "end" } {
+        lassign [dict get $columns $c] l h
+        set run [list $c $c $l $h]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The router's checker over the check areas. Returns the markers that name a
+# rerouted net or a new cell, and the held nets that such markers name.
+proc eco_route_check { rerouted held pin_nets report_dir } {
+  set block [ord::get_db_block]
+  set ours [dict create]
+  set nets {}
+  foreach name $rerouted {
+    dict set ours net:$name 1
+    lappend nets [$block findNet $name]
+  }
+  set insts {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $::eco_route_insts [$inst getName]] && ![[$inst getMaster] isFiller] } {
+      dict set ours inst:[$inst getName] 1
+      lappend insts $inst
+    }
+  }
+  set held_names [dict create]
+  dict for {net -} $held {
+    dict set held_names [$net getName] $net
+  }
+  set boxes [eco_route_check_boxes $nets $insts]
+  set start [clock seconds]
+  set markers 0
+  set old 0
+  set own 0
+  set blocking [dict create]
+  set out [open $report_dir/eco_route_check.rpt w]
+  set i 0
+  foreach box $boxes {
+    set report $report_dir/eco_route_check_box.rpt
+    file delete $report
+    drt::check_drc -box $box -output_file $report -marker_name eco_route_check_$i
+    if { ![file exists $report] } {
+      close $out
+      error "eco_route: the checker wrote no report for box $box"
+    }
+    set in [open $report]
+    set lines [split [read $in] "\n"]
+    close $in
+    set type ""
+    set is_ours 0
+    foreach line $lines {
+      if { [regexp {^violation type: (.*)$} $line -> type] } {
+        continue
+      }
+      if { [regexp {^\s*bbox = (.*)$} $line -> where] } {
+        # Each marker once, at its place in the report of the box holding it
+        if { $is_ours } {
+          puts $out "$type: [join $sources] at $where"
+        }
+        continue
+      }
+      if { ![regexp {^\s*srcs:(.*)$} $line -> list] } {
+        continue
+      }
+      set sources {}
+      foreach source [regexp -all -inline {\S+} $list] {
+        if { [regexp {^iterm:(.*)$} $source -> pin] && [dict exists $pin_nets $pin] } {
+          set source net:[dict get $pin_nets $pin]
+        }
+        lappend sources $source
+      }
+      set is_ours 0
+      set others {}
+      foreach source [lsort -unique $sources] {
+        if { [dict exists $ours $source] } {
+          set is_ours 1
+        } else {
+          lappend others $source
+        }
+      }
+      if { !$is_ours } {
+        incr old
+        continue
+      }
+      if { $others eq "" } {
+        # Between rerouted wires and new cells alone: the router's own
+        # check passed these, and they are listed, not counted
+        incr own
+        set is_ours 0
+        puts $out "not counted, $type: [join $sources]"
+        continue
+      }
+      incr markers
+      foreach source $others {
+        if { [regexp {^net:(.*)$} $source -> name] && [dict exists $held_names $name] } {
+          dict set blocking $name 1
+        }
+      }
+    }
+    incr i
+  }
+  close $out
+  puts "eco_route: check of [llength $boxes] boxes, $markers markers between a\
+    rerouted net or new cell and another net or cell, [dict size $blocking] held nets\
+    in them; not counted: $own among rerouted nets and new cells alone, $old without\
+    them; [expr { [clock seconds] - $start }] s"
+  return [list $markers [dict keys $blocking]]
 }
 
 proc eco_route_finish { nets report_dir } {
@@ -246,6 +457,12 @@ proc eco_route_finish { nets report_dir } {
   set out [open $report_dir/eco_route_nets.txt w]
   puts $out [join $rerouted "\n"]
   close $out
+
+  # The router's checker on the rerouted wires and new cells with every wire
+  # back in place
+  lassign [eco_route_check $rerouted $held $pin_nets $report_dir] check_markers check_blocking
+  set markers [expr { $markers + $check_markers }]
+  set blocking [lsort -unique [concat $blocking $check_blocking]]
   puts "eco_route: markers $markers, nets rerouted [llength $rerouted],\
     held nets in markers [llength $blocking]"
   return [list $markers $rerouted $blocking]
