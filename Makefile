@@ -335,9 +335,10 @@ eco-no-return-src:
 # baseline, and then flow/eco_no_return.tcl edits and routes the database.
 # Its first pass runs the router a few iterations to find the held nets that
 # block the new routes, and each later pass releases them and routes in full.
-# After each pass the router's checker reads the areas of the rerouted wires
-# and new cells, and the held nets in its markers are released too; a pass
-# with no such marker ends the loop (at most NR_PASSES).
+# After each pass the router's checker (flow/eco_route_check.tcl, a session
+# of its own) reads the areas of the rerouted wires and new cells, and the
+# held nets in its markers are released too; a pass with no marker from the
+# router or the checker ends the loop (at most NR_PASSES).
 # The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
 # with sign-off's parasitics, in the flow variant eco_no_return.
 NR_IN ?= $(ECO_RESULTS)/6_final.odb
@@ -350,6 +351,7 @@ NR_SIGNOFF_OUT ?= build/signoff/rayl_no_return
 NR_LIBS := $(foreach name,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 \
   SIMPLE_LVT_SS_nldm_211120,-liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(name).lib.gz)
 NR_ROUTE_INPUTS = $(NR_IN) $(NR_DIR)/logic.json flow/eco_no_return.tcl flow/eco_route.tcl \
+  flow/eco_route_check.tcl \
   constraints/rayl_flow.sdc flow/final_pre.tcl
 .PHONY: eco-no-return eco-no-return-only eco-no-return-synth eco-no-return-logic eco-no-return-baseline
 
@@ -389,13 +391,24 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	      ECO_ROUTE_ITERATIONS=$$iterations \
 	      $(OPENROAD) flow/eco_no_return.tcl > $(NR_LOGS)/7_2_edit_route_$$pass.log 2>&1 || status=$$?; \
 	    grep "^eco: \|^eco_route: " $(NR_LOGS)/7_2_edit_route_$$pass.log; \
-	    if (( status == 0 )); then break; fi; \
-	    if (( status != 2 || pass == $(NR_PASSES) )); then \
+	    if (( status != 0 && status != 2 )); then \
 	      tail -20 $(NR_LOGS)/7_2_edit_route_$$pass.log; \
 	      echo "eco-no-return: pass $$pass ended with status $$status"; \
 	      exit 1; \
 	    fi; \
+	    check=0; \
+	    $(FLOW_ENV) ECO_CHECK_DB=$(NR_ROUTE)/6_1_fill.odb ECO_OUT=$(NR_ROUTE) \
+	      $(OPENROAD) flow/eco_route_check.tcl > $(NR_LOGS)/7_3_check_$$pass.log 2>&1 || check=$$?; \
+	    grep "^eco_route" $(NR_LOGS)/7_3_check_$$pass.log; \
+	    if (( status == 0 && check == 0 )); then break; fi; \
+	    if (( (check != 0 && check != 2) || pass == $(NR_PASSES) )); then \
+	      tail -20 $(NR_LOGS)/7_3_check_$$pass.log; \
+	      echo "eco-no-return: pass $$pass ended with status $$status, its check with $$check"; \
+	      exit 1; \
+	    fi; \
 	    cat $(NR_ROUTE)/eco_route_blocking.txt >> $$release; \
+	    echo >> $$release; \
+	    cat $(NR_ROUTE)/eco_route_check_blocking.txt >> $$release; \
 	    echo >> $$release; \
 	    sort -u $$release | sed '/^$$/d' > $$release.new; \
 	    mv $$release.new $$release; \

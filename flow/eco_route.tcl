@@ -12,11 +12,14 @@
 #
 # The router does not check the corner spacing of its new wires against held
 # special wiring, nor a held wire against a new cell's end-of-line keep-out
-# (run record "No-return ECO", third ECO layout). So once the held nets have
-# their wires back, the router's own checker (drt::check_drc) runs over every
-# area that a rerouted wire or a new cell covers, and each held net in a
-# marker there is released for the next pass. Markers between held nets and
-# 1.0 cells alone stand in the release database already and are not counted.
+# (run record "No-return ECO", third ECO layout). So after each pass the
+# router's own checker (drt::check_drc, flow/eco_route_check.tcl) reads the
+# written database in a session of its own and runs over every area that a
+# rerouted wire or a new cell covers, and each held net in a marker there is
+# released for the next pass. In the routing session itself the checker reuses
+# the router's view, with the held nets as special wiring, and finds nothing.
+# Markers between held nets and 1.0 cells alone stand in the release database
+# already and are not counted.
 
 # Detailed router end iteration, as DETAILED_ROUTE_END_ITERATION in flow/route.mk
 if { ![info exists ::eco_route_end_iteration] } {
@@ -281,32 +284,48 @@ proc eco_route_check_boxes { nets insts } {
   return $boxes
 }
 
-# The router's checker over the check areas. Returns the markers that name a
-# rerouted net or a new cell, and the held nets that such markers name.
-proc eco_route_check { rerouted held pin_nets report_dir } {
+# The router's checker over the check areas. Returns the number of markers
+# that name a rerouted net or a new cell together with another net or cell,
+# the held nets that they name, and the number of them that name no held net.
+proc eco_route_check { rerouted new_insts report_dir } {
   set block [ord::get_db_block]
   set ours [dict create]
   set nets {}
   foreach name $rerouted {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "eco_route: no rerouted net $name"
+    }
     dict set ours net:$name 1
-    lappend nets [$block findNet $name]
+    lappend nets $net
   }
   set insts {}
-  foreach inst [$block getInsts] {
-    if { ![dict exists $::eco_route_insts [$inst getName]] && ![[$inst getMaster] isFiller] } {
-      dict set ours inst:[$inst getName] 1
-      lappend insts $inst
+  foreach name $new_insts {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      error "eco_route: no new cell $name"
     }
+    dict set ours inst:$name 1
+    lappend insts $inst
   }
+  # Held: every other net with a wire; a pin stands for its net
   set held_names [dict create]
-  dict for {net -} $held {
-    dict set held_names [$net getName] $net
+  set pin_nets [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $ours net:[$net getName]] } {
+      continue
+    }
+    dict set held_names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      dict set pin_nets "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName]
+    }
   }
   set boxes [eco_route_check_boxes $nets $insts]
   set start [clock seconds]
   set markers 0
   set old 0
   set own 0
+  set fixed 0
   set blocking [dict create]
   set out [open $report_dir/eco_route_check.rpt w]
   set i 0
@@ -366,10 +385,15 @@ proc eco_route_check { rerouted held pin_nets report_dir } {
         continue
       }
       incr markers
+      set releasable 0
       foreach source $others {
         if { [regexp {^net:(.*)$} $source -> name] && [dict exists $held_names $name] } {
           dict set blocking $name 1
+          set releasable 1
         }
+      }
+      if { !$releasable } {
+        incr fixed
       }
     }
     incr i
@@ -377,9 +401,9 @@ proc eco_route_check { rerouted held pin_nets report_dir } {
   close $out
   puts "eco_route: check of [llength $boxes] boxes, $markers markers between a\
     rerouted net or new cell and another net or cell, [dict size $blocking] held nets\
-    in them; not counted: $own among rerouted nets and new cells alone, $old without\
-    them; [expr { [clock seconds] - $start }] s"
-  return [list $markers [dict keys $blocking]]
+    in them, $fixed markers with no held net; not counted: $own among rerouted nets\
+    and new cells alone, $old without them; [expr { [clock seconds] - $start }] s"
+  return [list $markers [dict keys $blocking] $fixed]
 }
 
 proc eco_route_finish { nets report_dir } {
@@ -458,11 +482,14 @@ proc eco_route_finish { nets report_dir } {
   puts $out [join $rerouted "\n"]
   close $out
 
-  # The router's checker on the rerouted wires and new cells with every wire
-  # back in place
-  lassign [eco_route_check $rerouted $held $pin_nets $report_dir] check_markers check_blocking
-  set markers [expr { $markers + $check_markers }]
-  set blocking [lsort -unique [concat $blocking $check_blocking]]
+  # New cells, for the checker's session
+  set out [open $report_dir/eco_route_new_insts.txt w]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $::eco_route_insts [$inst getName]] && ![[$inst getMaster] isFiller] } {
+      puts $out [$inst getName]
+    }
+  }
+  close $out
   puts "eco_route: markers $markers, nets rerouted [llength $rerouted],\
     held nets in markers [llength $blocking]"
   return [list $markers $rerouted $blocking]

@@ -1,0 +1,42 @@
+# The router's checker on an ECO pass's database, in a session of its own
+# (flow/eco_route.tcl says why). Reads ECO_CHECK_DB, and from ECO_OUT the
+# pass's rerouted nets (eco_route_nets.txt) and new cells
+# (eco_route_new_insts.txt). Writes eco_route_check.rpt and the held nets to
+# release, eco_route_check_blocking.txt. Exit 0: no marker that names a
+# rerouted net or new cell together with another net or cell; 2: such markers,
+# each naming a held net that a next pass can release; 1: any other marker of
+# that kind, or an error.
+
+foreach name {ECO_CHECK_DB ECO_OUT} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    puts "eco_route_check: $name is not set"
+    exit 1
+  }
+}
+proc read_names { file } {
+  if { ![file exists $file] } {
+    puts "eco_route_check: no $file"
+    exit 1
+  }
+  set in [open $file]
+  set names [lsearch -all -inline -not -exact [split [read $in] "\n"] ""]
+  close $in
+  return $names
+}
+set rerouted [read_names $::env(ECO_OUT)/eco_route_nets.txt]
+set new_insts [read_names $::env(ECO_OUT)/eco_route_new_insts.txt]
+
+read_db $::env(ECO_CHECK_DB)
+source [file join [file dirname [info script]] eco_route.tcl]
+if { [catch { eco_route_check $rerouted $new_insts $::env(ECO_OUT) } result] } {
+  puts "eco_route_check: $result"
+  exit 1
+}
+lassign $result markers blocking fixed
+set out [open $::env(ECO_OUT)/eco_route_check_blocking.txt w]
+puts -nonewline $out [join $blocking "\n"]
+close $out
+if { $markers == 0 } {
+  exit 0
+}
+exit [expr { $fixed == 0 ? 2 : 1 }]
