@@ -335,10 +335,14 @@ eco-no-return-src:
 # baseline, and then flow/eco_no_return.tcl edits and routes the database.
 # Its first pass runs the router a few iterations to find the held nets that
 # block the new routes, and each later pass releases them and routes in full.
-# After each pass the router's checker (flow/eco_route_check.tcl, a session
-# of its own) reads the areas of the rerouted wires and new cells, and the
-# held nets in its markers are released too; a pass with no marker from the
-# router or the checker ends the loop (at most NR_PASSES).
+# After each full pass the router's checker (flow/eco_route_check.tcl, a
+# session of its own) reads the areas of the rerouted wires and new cells, and
+# the held nets in its markers are released too. The first pass, its routing
+# unfinished, is checked only if the router ends it clean, since its markers
+# would release nets that the full route does not need. A pass with no marker
+# from the router or the checker ends the loop (at most NR_PASSES); markers
+# that name no held net fail it only in the last pass, as the rerouted nets
+# in them are routed again in the next.
 # The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
 # with sign-off's parasitics, in the flow variant eco_no_return.
 NR_IN ?= $(ECO_RESULTS)/6_final.odb
@@ -397,11 +401,14 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	      exit 1; \
 	    fi; \
 	    check=0; \
-	    $(FLOW_ENV) ECO_CHECK_DB=$(NR_ROUTE)/6_1_fill.odb ECO_OUT=$(NR_ROUTE) \
-	      $(OPENROAD) flow/eco_route_check.tcl > $(NR_LOGS)/7_3_check_$$pass.log 2>&1 || check=$$?; \
-	    grep "^eco_route" $(NR_LOGS)/7_3_check_$$pass.log; \
+	    : > $(NR_ROUTE)/eco_route_check_blocking.txt; \
+	    if (( pass > 1 || status == 0 )); then \
+	      $(FLOW_ENV) ECO_CHECK_DB=$(NR_ROUTE)/6_1_fill.odb ECO_OUT=$(NR_ROUTE) \
+	        $(OPENROAD) flow/eco_route_check.tcl > $(NR_LOGS)/7_3_check_$$pass.log 2>&1 || check=$$?; \
+	      grep "^eco_route" $(NR_LOGS)/7_3_check_$$pass.log; \
+	    fi; \
 	    if (( status == 0 && check == 0 )); then break; fi; \
-	    if (( (check != 0 && check != 2) || pass == $(NR_PASSES) )); then \
+	    if (( (check != 0 && check != 2 && check != 3) || pass == $(NR_PASSES) )); then \
 	      tail -20 $(NR_LOGS)/7_3_check_$$pass.log; \
 	      echo "eco-no-return: pass $$pass ended with status $$status, its check with $$check"; \
 	      exit 1; \

@@ -4,8 +4,9 @@
 # (eco_route_new_insts.txt). Writes eco_route_check.rpt and the held nets to
 # release, eco_route_check_blocking.txt. Exit 0: no marker that names a
 # rerouted net or new cell together with another net or cell; 2: such markers,
-# each naming a held net that a next pass can release; 1: any other marker of
-# that kind, or an error.
+# each naming a held net that a next pass can release; 3: some of them name
+# no held net (a rerouted net against a 1.0 cell or the power grid, which
+# only routing again can mend); 1: an error.
 
 foreach name {ECO_CHECK_DB ECO_OUT} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -39,4 +40,4 @@ close $out
 if { $markers == 0 } {
   exit 0
 }
-exit [expr { $fixed == 0 ? 2 : 1 }]
+exit [expr { $fixed == 0 ? 2 : 3 }]
