@@ -334,20 +334,18 @@ eco-no-return-src:
 # mapped alone, an unchanged copy of the database is routed first as a
 # baseline, and then flow/eco_no_return.tcl edits and routes the database.
 # Its first pass runs the router a few iterations to find the held nets that
-# block the new routes, and each later pass releases them and routes in full.
-# After each full pass the router's checker (flow/eco_route_check.tcl, a
-# session of its own) reads the areas of the rerouted wires and new cells, and
-# the held nets in its markers are released too. The first pass, its routing
-# unfinished, is checked only if the router ends it clean, since its markers
-# would release nets that the full route does not need. A pass with no marker
-# from the router or the checker ends the loop (at most NR_PASSES); markers
-# that name no held net fail it only in the last pass, as the rerouted nets
-# in them are routed again in the next.
+# block the new routes, and each later pass releases them and routes in full
+# (at most NR_PASSES). The router's checker (flow/eco_route_check.tcl, a
+# session of its own) then reads the areas of the rerouted wires and new
+# cells, and while it finds markers, a repair pass (flow/eco_route_repair.tcl)
+# routes again the nets that they name, held or rerouted, on that database (at
+# most NR_REPAIRS).
 # The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
 # with sign-off's parasitics, in the flow variant eco_no_return.
 NR_IN ?= $(ECO_RESULTS)/6_final.odb
 NR_VARIANT := eco_no_return
-NR_PASSES := 8
+NR_PASSES := 4
+NR_REPAIRS := 8
 NR_ROUTE := $(WORK)/results/asap7/rayl/$(NR_VARIANT)_route
 NR_RESULTS := $(WORK)/results/asap7/rayl/$(NR_VARIANT)
 NR_LOGS := $(WORK)/logs/asap7/rayl/$(NR_VARIANT)
@@ -355,7 +353,7 @@ NR_SIGNOFF_OUT ?= build/signoff/rayl_no_return
 NR_LIBS := $(foreach name,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 \
   SIMPLE_LVT_SS_nldm_211120,-liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(name).lib.gz)
 NR_ROUTE_INPUTS = $(NR_IN) $(NR_DIR)/logic.json flow/eco_no_return.tcl flow/eco_route.tcl \
-  flow/eco_route_check.tcl \
+  flow/eco_route_check.tcl flow/eco_route_repair.tcl \
   constraints/rayl_flow.sdc flow/final_pre.tcl
 .PHONY: eco-no-return eco-no-return-only eco-no-return-synth eco-no-return-logic eco-no-return-baseline
 
@@ -395,30 +393,48 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	      ECO_ROUTE_ITERATIONS=$$iterations \
 	      $(OPENROAD) flow/eco_no_return.tcl > $(NR_LOGS)/7_2_edit_route_$$pass.log 2>&1 || status=$$?; \
 	    grep "^eco: \|^eco_route: " $(NR_LOGS)/7_2_edit_route_$$pass.log; \
-	    if (( status != 0 && status != 2 )); then \
+	    if (( status == 0 )); then break; fi; \
+	    if (( status != 2 || pass == $(NR_PASSES) )); then \
 	      tail -20 $(NR_LOGS)/7_2_edit_route_$$pass.log; \
 	      echo "eco-no-return: pass $$pass ended with status $$status"; \
 	      exit 1; \
 	    fi; \
-	    check=0; \
-	    : > $(NR_ROUTE)/eco_route_check_blocking.txt; \
-	    if (( pass > 1 || status == 0 )); then \
-	      $(FLOW_ENV) ECO_CHECK_DB=$(NR_ROUTE)/6_1_fill.odb ECO_OUT=$(NR_ROUTE) \
-	        $(OPENROAD) flow/eco_route_check.tcl > $(NR_LOGS)/7_3_check_$$pass.log 2>&1 || check=$$?; \
-	      grep "^eco_route" $(NR_LOGS)/7_3_check_$$pass.log; \
-	    fi; \
-	    if (( status == 0 && check == 0 )); then break; fi; \
-	    if (( (check != 0 && check != 2 && check != 3) || pass == $(NR_PASSES) )); then \
-	      tail -20 $(NR_LOGS)/7_3_check_$$pass.log; \
-	      echo "eco-no-return: pass $$pass ended with status $$status, its check with $$check"; \
-	      exit 1; \
-	    fi; \
 	    cat $(NR_ROUTE)/eco_route_blocking.txt >> $$release; \
-	    echo >> $$release; \
-	    cat $(NR_ROUTE)/eco_route_check_blocking.txt >> $$release; \
 	    echo >> $$release; \
 	    sort -u $$release | sed '/^$$/d' > $$release.new; \
 	    mv $$release.new $$release; \
+	  done; \
+	  rm -rf $(NR_ROUTE)/repair_*; \
+	  for repair in $$(seq 0 $(NR_REPAIRS)); do \
+	    check=0; \
+	    $(FLOW_ENV) ECO_CHECK_DB=$(NR_ROUTE)/6_1_fill.odb ECO_OUT=$(NR_ROUTE) \
+	      $(OPENROAD) flow/eco_route_check.tcl > $(NR_LOGS)/7_3_check_$$repair.log 2>&1 || check=$$?; \
+	    grep "^eco_route" $(NR_LOGS)/7_3_check_$$repair.log; \
+	    if (( check == 0 && status == 0 )); then break; fi; \
+	    if (( check == 0 )); then \
+	      echo "eco-no-return: the router ended repair $$repair with markers among rerouted nets"; \
+	      exit 1; \
+	    fi; \
+	    if (( (check != 2 && check != 3) || repair == $(NR_REPAIRS) )); then \
+	      tail -20 $(NR_LOGS)/7_3_check_$$repair.log; \
+	      echo "eco-no-return: check $$repair ended with status $$check"; \
+	      exit 1; \
+	    fi; \
+	    dir=$(NR_ROUTE)/repair_$$((repair + 1)); \
+	    mkdir -p $$dir; \
+	    status=0; \
+	    $(FLOW_ENV) ECO_REPAIR_IN=$(NR_ROUTE)/6_1_fill.odb ECO_REPAIR_OUT=$$dir/6_1_fill.odb \
+	      ECO_REPAIR_DIR=$$dir ECO_REPAIR_NETS=$(NR_ROUTE)/eco_route_check_nets.txt \
+	      $(OPENROAD) flow/eco_route_repair.tcl > $(NR_LOGS)/7_4_repair_$$((repair + 1)).log 2>&1 || status=$$?; \
+	    grep "^eco_route" $(NR_LOGS)/7_4_repair_$$((repair + 1)).log; \
+	    if (( status != 0 && status != 2 )); then \
+	      tail -20 $(NR_LOGS)/7_4_repair_$$((repair + 1)).log; \
+	      echo "eco-no-return: repair $$((repair + 1)) ended with status $$status"; \
+	      exit 1; \
+	    fi; \
+	    mv $$dir/6_1_fill.odb $(NR_ROUTE)/6_1_fill.odb; \
+	    sort -u $(NR_ROUTE)/eco_route_nets.txt $$dir/eco_route_nets.txt | sed '/^$$/d' > $(NR_ROUTE)/nets.new; \
+	    mv $(NR_ROUTE)/nets.new $(NR_ROUTE)/eco_route_nets.txt; \
 	  done; \
 	  cp $(NR_ROUTE)/6_1_fill.odb $(NR_ROUTE)/6_final.odb; \
 	  cp $(basename $(NR_IN)).sdc $(NR_ROUTE)/6_final.sdc; \

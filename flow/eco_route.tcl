@@ -327,6 +327,7 @@ proc eco_route_check { rerouted new_insts report_dir } {
   set own 0
   set fixed 0
   set blocking [dict create]
+  set marker_nets [dict create]
   set out [open $report_dir/eco_route_check.rpt w]
   set i 0
   foreach box $boxes {
@@ -385,6 +386,14 @@ proc eco_route_check { rerouted new_insts report_dir } {
         continue
       }
       incr markers
+      foreach source $sources {
+        if { [regexp {^net:(.*)$} $source -> name] } {
+          set net [$block findNet $name]
+          if { $net ne "NULL" && ![$net isSpecial] } {
+            dict set marker_nets $name 1
+          }
+        }
+      }
       set releasable 0
       foreach source $others {
         if { [regexp {^net:(.*)$} $source -> name] && [dict exists $held_names $name] } {
@@ -403,6 +412,9 @@ proc eco_route_check { rerouted new_insts report_dir } {
     rerouted net or new cell and another net or cell, [dict size $blocking] held nets\
     in them, $fixed markers with no held net; not counted: $own among rerouted nets\
     and new cells alone, $old without them; [expr { [clock seconds] - $start }] s"
+  set out [open $report_dir/eco_route_check_nets.txt w]
+  puts -nonewline $out [join [dict keys $marker_nets] "\n"]
+  close $out
   return [list $markers [dict keys $blocking] $fixed]
 }
 
