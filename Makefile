@@ -337,9 +337,9 @@ eco-no-return-src:
 # block the new routes, and each later pass releases them and routes in full
 # (at most NR_PASSES). The router's checker (flow/eco_route_check.tcl, a
 # session of its own) then reads the areas of the rerouted wires and new
-# cells, and while it finds markers, a repair pass (flow/eco_route_repair.tcl)
-# routes again the nets that they name, held or rerouted, on that database (at
-# most NR_REPAIRS).
+# cells, and while it or the router finds markers, a repair pass
+# (flow/eco_route_repair.tcl) routes again the nets that they name, held or
+# rerouted, on that database (at most NR_REPAIRS).
 # The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
 # with sign-off's parasitics, in the flow variant eco_no_return.
 NR_IN ?= $(ECO_RESULTS)/6_final.odb
@@ -405,26 +405,30 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	    mv $$release.new $$release; \
 	  done; \
 	  rm -rf $(NR_ROUTE)/repair_*; \
+	  sed '/^$$/d; s/$$/ pass/' $(NR_ROUTE)/eco_route_nets.txt > $(NR_ROUTE)/eco_route_sessions.txt; \
 	  for repair in $$(seq 0 $(NR_REPAIRS)); do \
 	    check=0; \
 	    $(FLOW_ENV) ECO_CHECK_DB=$(NR_ROUTE)/6_1_fill.odb ECO_OUT=$(NR_ROUTE) \
 	      $(OPENROAD) flow/eco_route_check.tcl > $(NR_LOGS)/7_3_check_$$repair.log 2>&1 || check=$$?; \
 	    grep "^eco_route" $(NR_LOGS)/7_3_check_$$repair.log; \
 	    if (( check == 0 && status == 0 )); then break; fi; \
-	    if (( check == 0 )); then \
-	      echo "eco-no-return: the router ended repair $$repair with markers among rerouted nets"; \
-	      exit 1; \
-	    fi; \
-	    if (( (check != 2 && check != 3) || repair == $(NR_REPAIRS) )); then \
+	    if (( (check != 0 && check != 2 && check != 3) || repair == $(NR_REPAIRS) )); then \
 	      tail -20 $(NR_LOGS)/7_3_check_$$repair.log; \
 	      echo "eco-no-return: check $$repair ended with status $$check"; \
 	      exit 1; \
 	    fi; \
 	    dir=$(NR_ROUTE)/repair_$$((repair + 1)); \
 	    mkdir -p $$dir; \
+	    cat $(NR_ROUTE)/eco_route_check_nets.txt > $$dir/nets.txt; \
+	    echo >> $$dir/nets.txt; \
+	    if (( status != 0 )); then \
+	      cat $(NR_ROUTE)/repair_$$repair/eco_route_router_nets.txt >> $$dir/nets.txt; \
+	    fi; \
+	    sort -u $$dir/nets.txt | sed '/^$$/d' > $$dir/nets.new; \
+	    mv $$dir/nets.new $$dir/nets.txt; \
 	    status=0; \
 	    $(FLOW_ENV) ECO_REPAIR_IN=$(NR_ROUTE)/6_1_fill.odb ECO_REPAIR_OUT=$$dir/6_1_fill.odb \
-	      ECO_REPAIR_DIR=$$dir ECO_REPAIR_NETS=$(NR_ROUTE)/eco_route_check_nets.txt \
+	      ECO_REPAIR_DIR=$$dir ECO_REPAIR_NETS=$$dir/nets.txt \
 	      $(OPENROAD) flow/eco_route_repair.tcl > $(NR_LOGS)/7_4_repair_$$((repair + 1)).log 2>&1 || status=$$?; \
 	    grep "^eco_route" $(NR_LOGS)/7_4_repair_$$((repair + 1)).log; \
 	    if (( status != 0 && status != 2 )); then \
@@ -433,6 +437,7 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	      exit 1; \
 	    fi; \
 	    mv $$dir/6_1_fill.odb $(NR_ROUTE)/6_1_fill.odb; \
+	    sed "/^$$/d; s/$$/ repair$$((repair + 1))/" $$dir/eco_route_nets.txt >> $(NR_ROUTE)/eco_route_sessions.txt; \
 	    sort -u $(NR_ROUTE)/eco_route_nets.txt $$dir/eco_route_nets.txt | sed '/^$$/d' > $(NR_ROUTE)/nets.new; \
 	    mv $(NR_ROUTE)/nets.new $(NR_ROUTE)/eco_route_nets.txt; \
 	  done; \

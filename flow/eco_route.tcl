@@ -285,9 +285,11 @@ proc eco_route_check_boxes { nets insts } {
 }
 
 # The router's checker over the check areas. Returns the number of markers
-# that name a rerouted net or a new cell together with another net or cell,
-# the held nets that they name, and the number of them that name no held net.
-proc eco_route_check { rerouted new_insts report_dir } {
+# that name a rerouted net or a new cell together with another net or cell
+# (rerouted nets from different routing sessions count as others: sessions
+# maps a net to the session that last routed it), the held nets that they
+# name, and the number of them that name no held net.
+proc eco_route_check { rerouted new_insts report_dir { sessions {} } } {
   set block [ord::get_db_block]
   set ours [dict create]
   set nets {}
@@ -378,12 +380,26 @@ proc eco_route_check { rerouted new_insts report_dir } {
         continue
       }
       if { $others eq "" } {
-        # Between rerouted wires and new cells alone: the router's own
-        # check passed these, and they are listed, not counted
-        incr own
-        set is_ours 0
-        puts $out "not counted, $type: [join $sources]"
-        continue
+        # Between rerouted wires and new cells alone: if one routing session
+        # routed every net in it, the router's own check passed it, and it is
+        # listed, not counted. Nets routed in different sessions (a pass and
+        # a repair) were special wiring to each other and are counted.
+        set routed_in {}
+        foreach source [lsort -unique $sources] {
+          if { [regexp {^net:(.*)$} $source -> name] } {
+            if { [dict exists $sessions $name] } {
+              lappend routed_in [dict get $sessions $name]
+            } else {
+              lappend routed_in pass
+            }
+          }
+        }
+        if { [llength [lsort -unique $routed_in]] < 2 } {
+          incr own
+          set is_ours 0
+          puts $out "not counted, $type: [join $sources]"
+          continue
+        }
       }
       incr markers
       foreach source $sources {
@@ -411,7 +427,7 @@ proc eco_route_check { rerouted new_insts report_dir } {
   puts "eco_route: check of [llength $boxes] boxes, $markers markers between a\
     rerouted net or new cell and another net or cell, [dict size $blocking] held nets\
     in them, $fixed markers with no held net; not counted: $own among rerouted nets\
-    and new cells alone, $old without them; [expr { [clock seconds] - $start }] s"
+    of one routing session and new cells alone, $old without them; [expr { [clock seconds] - $start }] s"
   set out [open $report_dir/eco_route_check_nets.txt w]
   puts -nonewline $out [join [dict keys $marker_nets] "\n"]
   close $out

@@ -7,7 +7,8 @@
 # only the wires in the markers, so the markers' count falls from pass to pass.
 #
 # Reads ECO_REPAIR_IN and writes ECO_REPAIR_OUT, and in ECO_REPAIR_DIR the
-# router's report and the nets that this pass rerouted (eco_route_nets.txt).
+# router's report, the nets that this pass rerouted (eco_route_nets.txt) and
+# the nets in the router's own markers (eco_route_router_nets.txt).
 # Exit 0: the router ended with no marker; 2: it ended with markers (the
 # checker then reads the database); 1: an error.
 
@@ -40,6 +41,26 @@ foreach name $names {
 
 eco_route_begin $::env(ECO_REPAIR_DIR)
 lassign [eco_route_finish $names $::env(ECO_REPAIR_DIR)] markers rerouted blocking
+
+# Every signal net in the router's own markers, for a next repair
+set router_nets {}
+set in [open $::env(ECO_REPAIR_DIR)/eco_route_drc.rpt]
+foreach line [split [read $in] "\n"] {
+  if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if { [regexp {^net:(.*)$} $source -> name] } {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          lappend router_nets $name
+        }
+      }
+    }
+  }
+}
+close $in
+set out [open $::env(ECO_REPAIR_DIR)/eco_route_router_nets.txt w]
+puts -nonewline $out [join [lsort -unique $router_nets] "\n"]
+close $out
 puts "eco_route_repair: [llength $names] nets routed again, router markers $markers,\
   nets rerouted [llength $rerouted]"
 write_db $::env(ECO_REPAIR_OUT)
