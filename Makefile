@@ -166,7 +166,8 @@ signoff: eco
 .PHONY: signoff-no-return
 signoff-no-return:
 	status=0; \
-	$(MAKE) --no-print-directory eco-no-return-only || { echo "make signoff: eco-no-return failed"; exit 1; }; \
+	$(MAKE) --no-print-directory eco-no-return-only || { echo "make signoff: eco-no-return failed"; status=1; \
+	  [[ -f $(NR_RESULTS)/6_final.odb ]] || exit 1; }; \
 	signoff run signoff/rayl_no_return.toml --out $(NR_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || \
 	  { echo "make signoff: signoff run of the ECO layout failed"; status=1; }; \
 	for check in $(LAYOUT_CHECKS); do \
@@ -339,13 +340,15 @@ eco-no-return-src:
 # session of its own) then reads the areas of the rerouted wires and new
 # cells, and while it or the router finds markers, a repair pass
 # (flow/eco_route_repair.tcl) routes again the nets that they name, held or
-# rerouted, on that database (at most NR_REPAIRS).
+# rerouted, on that database (at most NR_REPAIRS). If markers remain after
+# the last repair, the layout is still finished for sign-off to measure, and
+# the stage fails (so does make signoff, after signing off what it can).
 # The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
 # with sign-off's parasitics, in the flow variant eco_no_return.
 NR_IN ?= $(ECO_RESULTS)/6_final.odb
 NR_VARIANT := eco_no_return
 NR_PASSES := 4
-NR_REPAIRS := 8
+NR_REPAIRS := 6
 NR_ROUTE := $(WORK)/results/asap7/rayl/$(NR_VARIANT)_route
 NR_RESULTS := $(WORK)/results/asap7/rayl/$(NR_VARIANT)
 NR_LOGS := $(WORK)/logs/asap7/rayl/$(NR_VARIANT)
@@ -382,7 +385,7 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	if [[ -f $(NR_ROUTE)/6_final.odb && "$$(cat $(STAMPS)/eco_no_return.key 2>/dev/null)" == "$$key" ]]; then \
 	  echo "eco-no-return: inputs unchanged, keeping $(NR_ROUTE)/6_final.odb"; \
 	else \
-	  rm -f $(STAMPS)/eco_no_return.key; \
+	  rm -f $(STAMPS)/eco_no_return.key $(NR_ROUTE)/eco_route_open.txt $(NR_RESULTS)/6_final.odb; \
 	  release=$(NR_ROUTE)/eco_route_release.txt; \
 	  : > $$release; \
 	  for pass in $$(seq $(NR_PASSES)); do \
@@ -412,10 +415,15 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	      $(OPENROAD) flow/eco_route_check.tcl > $(NR_LOGS)/7_3_check_$$repair.log 2>&1 || check=$$?; \
 	    grep "^eco_route" $(NR_LOGS)/7_3_check_$$repair.log; \
 	    if (( check == 0 && status == 0 )); then break; fi; \
-	    if (( (check != 0 && check != 2 && check != 3) || repair == $(NR_REPAIRS) )); then \
+	    if (( check != 0 && check != 2 && check != 3 )); then \
 	      tail -20 $(NR_LOGS)/7_3_check_$$repair.log; \
 	      echo "eco-no-return: check $$repair ended with status $$check"; \
 	      exit 1; \
+	    fi; \
+	    if (( repair == $(NR_REPAIRS) )); then \
+	      { echo "after $$repair repairs: router status $$status, checker status $$check"; \
+	        grep "^eco_route: check" $(NR_LOGS)/7_3_check_$$repair.log; } > $(NR_ROUTE)/eco_route_open.txt; \
+	      break; \
 	    fi; \
 	    dir=$(NR_ROUTE)/repair_$$((repair + 1)); \
 	    mkdir -p $$dir; \
@@ -443,10 +451,15 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	  done; \
 	  cp $(NR_ROUTE)/6_1_fill.odb $(NR_ROUTE)/6_final.odb; \
 	  cp $(basename $(NR_IN)).sdc $(NR_ROUTE)/6_final.sdc; \
-	  echo "$$key" > $(STAMPS)/eco_no_return.key; \
+	  [[ -f $(NR_ROUTE)/eco_route_open.txt ]] || echo "$$key" > $(STAMPS)/eco_no_return.key; \
 	fi
 	$(MAKE) --no-print-directory eco-only ECO_IN=$(NR_ROUTE)/6_final.odb ECO_VARIANT=$(NR_VARIANT) \
 	  ECO_SPEF_RUN=build/signoff/eco-no-return-spef
+	@if [[ -f $(NR_ROUTE)/eco_route_open.txt ]]; then \
+	  echo "eco-no-return: FAIL, the checker's markers remain; the layout is written for sign-off to measure:"; \
+	  cat $(NR_ROUTE)/eco_route_open.txt; \
+	  exit 1; \
+	fi
 
 # Release 1.1, after make signoff: the views from the ECO layout and their
 # checks against the 1.1 configuration, then its release bars

@@ -3,21 +3,22 @@
 # The detailed router, reading the routed block back, flags about a thousand
 # spacing markers on nets that nobody changed and then reroutes them (run
 # record "ECO routing baseline"). So every net that the ECO does not touch is
-# held: its wire is set aside and its shapes stand in as special wiring, which
-# the router treats as fixed. After the route the special shapes go and each
-# held net gets its own wire back unchanged. A held net that blocks the new
-# routes cannot be moved, so the caller routes again with it released: a
+# held: its wire is set aside and its shapes stand in as routing obstructions,
+# one a shape, which the router treats as fixed and checks for shorts,
+# spacing, corner spacing and end-of-line keep-outs. (Held as special wiring,
+# as in the first four ECO layouts, they were checked for shorts and spacing
+# only: run record "No-return ECO".) After the route the obstructions go and
+# each held net gets its own wire back unchanged. A held net that blocks the
+# new routes cannot be moved, so the caller routes again with it released: a
 # second global route in one session leaves released nets unconnected
 # (DRT-0218), and the incremental one crashes on them.
 #
-# The router does not check the corner spacing of its new wires against held
-# special wiring, nor a held wire against a new cell's end-of-line keep-out
-# (run record "No-return ECO", third ECO layout). So after each pass the
-# router's own checker (drt::check_drc, flow/eco_route_check.tcl) reads the
-# written database in a session of its own and runs over every area that a
-# rerouted wire or a new cell covers, and each held net in a marker there is
-# released for the next pass. In the routing session itself the checker reuses
-# the router's view, with the held nets as special wiring, and finds nothing.
+# The router cannot check a held wire's own line end against a new cell's
+# pin. So after the passes the router's own checker (drt::check_drc,
+# flow/eco_route_check.tcl) reads the written database in a session of its
+# own over every area that a rerouted wire or a new cell covers; inside the
+# routing session it reuses the router's view and finds nothing. A repair
+# pass (flow/eco_route_repair.tcl) then routes again the nets in its markers.
 # Markers between held nets and 1.0 cells alone stand in the release database
 # already and are not counted.
 
@@ -28,6 +29,16 @@ if { ![info exists ::eco_route_end_iteration] } {
 
 
 set ::eco_route_dir [file dirname [file normalize [info script]]]
+
+# How held nets stand in for the router: obstructions (the default), or
+# special wiring (ECO_ROUTE_HOLD=special, the first four ECO layouts)
+set ::eco_route_held_boxes {}
+if { ![info exists ::eco_route_hold_as] } {
+  set ::eco_route_hold_as obstruction
+  if { [info exists ::env(ECO_ROUTE_HOLD)] && $::env(ECO_ROUTE_HOLD) ne "" } {
+    set ::eco_route_hold_as $::env(ECO_ROUTE_HOLD)
+  }
+}
 
 # One checksum a signal net: its wire's opcodes and data, in encoding order
 proc eco_route_wire_sums { } {
@@ -56,6 +67,9 @@ proc eco_route_wire_sums { } {
 # crashes writing them back (odb::dbITerm::setAccessPoint). Its ports stay on
 # it, since a port without a net crashes the router too.
 proc eco_route_hold_net { net wire } {
+  if { $::eco_route_hold_as eq "obstruction" } {
+    return [eco_route_hold_net_obstructions $net $wire]
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
@@ -89,6 +103,74 @@ proc eco_route_hold_net { net wire } {
       lassign $patch layer x1 y1 x2 y2
       odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
     }
+  }
+  $wire detach
+  set terms {}
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    lappend terms $iterm
+  }
+  $net setSpecial
+  return $terms
+}
+
+# The same shapes as routing obstructions. The router computes corners, and
+# so corner spacing and end-of-line keep-outs, for obstructions as for wires,
+# but not for special wiring, which it checks for shorts and spacing only
+# (run record "No-return ECO", fifth ECO layout). The net stays special with
+# no shapes, its cell pins off it, so that neither router sees it; the
+# obstructions go again when the net is released.
+proc eco_route_hold_net_obstructions { net wire } {
+  set block [ord::get_db_block]
+  set obstructions {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        set x0 [expr { [$shape xMin] - [$box xMin] }]
+        set y0 [expr { [$shape yMin] - [$box yMin] }]
+        foreach part [$via getBoxes] {
+          lappend obstructions [odb::dbObstruction_create $block [$part getTechLayer] \
+            [expr { $x0 + [$part xMin] }] [expr { $y0 + [$part yMin] }] \
+            [expr { $x0 + [$part xMax] }] [expr { $y0 + [$part yMax] }]]
+        }
+      } else {
+        lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  set tech [[ord::get_db] getTech]
+  if { [dict exists $::eco_route_patches [$net getName]] } {
+    foreach patch [dict get $::eco_route_patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        $x1 $y1 $x2 $y2]
+    }
+  }
+  set ::eco_route_obstructions([$net getName]) $obstructions
+  set xs {}
+  set ys {}
+  foreach obstruction $obstructions {
+    set box [$obstruction getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if { $obstructions ne "" } {
+    lappend ::eco_route_held_boxes [$net getName] [list [tcl::mathfunc::min {*}$xs] \
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
   }
   $wire detach
   set terms {}
@@ -152,6 +234,12 @@ proc eco_route_release { net hold } {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
+  if { [info exists ::eco_route_obstructions([$net getName])] } {
+    foreach obstruction $::eco_route_obstructions([$net getName]) {
+      odb::dbObstruction_destroy $obstruction
+    }
+    unset ::eco_route_obstructions([$net getName])
+  }
   $net clearSpecial
   foreach term $terms {
     $term connect $net
@@ -163,18 +251,29 @@ proc eco_route_release { net hold } {
 proc eco_route_marker_nets { report held pin_nets } {
   set names {}
   set in [open $report]
+  set obstructed 0
   foreach line [split [read $in] "\n"] {
-    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      # Split on white space: read as a Tcl list, the names would lose their
+      # escapes (u_range_scorer.lookup\[6\]) and match no net.
+      set obstructed 0
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [regexp {^net:(.*)$} $source -> name] } {
+          lappend names $name
+        } elseif { [regexp {^iterm:(.*)$} $source -> pin] && [dict exists $pin_nets $pin] } {
+          lappend names [dict get $pin_nets $pin]
+        } elseif { $source eq "obstruction:" } {
+          set obstructed 1
+        }
+      }
       continue
     }
-    # Split on white space: read as a Tcl list, the names would lose their
-    # escapes (u_range_scorer.lookup\[6\]) and match no net.
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if { [regexp {^net:(.*)$} $source -> name] } {
-        lappend names $name
-      } elseif { [regexp {^iterm:(.*)$} $source -> pin] && [dict exists $pin_nets $pin] } {
-        lappend names [dict get $pin_nets $pin]
-      }
+    # An obstruction has no name in the report: the held nets whose
+    # obstructions on the marker's layer lie within 0.1 um of it
+    if { $obstructed && [regexp {bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)} \
+           $line -> x1 y1 x2 y2 layer] } {
+      set names [concat $names [eco_route_obstruction_nets $layer $x1 $y1 $x2 $y2 0.1]]
+      set obstructed 0
     }
   }
   close $in
@@ -186,6 +285,31 @@ proc eco_route_marker_nets { report held pin_nets } {
     }
   }
   return $nets
+}
+
+# Held nets with an obstruction on layer within margin (um) of a box (um)
+proc eco_route_obstruction_nets { layer x1 y1 x2 y2 margin } {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set bx1 [expr { round(($x1 - $margin) * $unit) }]
+  set by1 [expr { round(($y1 - $margin) * $unit) }]
+  set bx2 [expr { round(($x2 + $margin) * $unit) }]
+  set by2 [expr { round(($y2 + $margin) * $unit) }]
+  set names {}
+  foreach {name box} $::eco_route_held_boxes {
+    lassign $box nx1 ny1 nx2 ny2
+    if { $nx1 > $bx2 || $nx2 < $bx1 || $ny1 > $by2 || $ny2 < $by1 } {
+      continue
+    }
+    foreach obstruction $::eco_route_obstructions($name) {
+      set box [$obstruction getBBox]
+      if { [[$box getTechLayer] getName] eq $layer && [$box xMin] <= $bx2 && [$box xMax] >= $bx1
+           && [$box yMin] <= $by2 && [$box yMax] >= $by1 } {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
 }
 
 # Check areas: the tiles (CHECK_TILE square) that a rerouted wire or a new

@@ -195,3 +195,55 @@ same patched source). The third layout was made by the stage's commands run
 by hand into the flow variant ``eco_no_return_c``, with the edit of commit
 ``2a296f0``; ``make eco-no-return`` itself was run on the second layout's
 scripts (commit ``d2809c3``, 43 min 19 s).
+
+Fourth attempt: the router's checker after each pass
+----------------------------------------------------
+
+The third layout's misses are markers that the router's own checker
+(``drt::check_drc``) finds too: run on that database over five boxes that
+cover every rerouted wire and new cell (4,496 um2 in all; 69 s, 10 GB), it
+gave the same 61 markers as sign-off's routing check, naming 55 held nets.
+So the stage was given the checker as a step of its own
+(``flow/eco_route_check.tcl``, commit ``c2c91aa``), to name the held nets
+for a next pass to release. Inside the routing session the checker found
+nothing on a pass whose written database, read afresh, has 62 markers: in
+that session it reuses the router's view, with the held nets as special
+wiring. That first trial is why it runs in a session of its own.
+
+The checker fails on a bad input in every run below: it ended with status 2
+(markers that name held nets) on each routed pass's database until the
+stage stopped.
+
+Two ways of acting on its markers were run through ``make
+eco-no-return-only`` in the workspace (8 threads):
+
+===========================  =========================================
+release and route again from the 1.0 database (commit ``15b5196``)
+----------------------------------------------------------------------
+pass 1 (3 iterations)        61 router markers, 19 held nets
+pass 2                       0 router markers, 415 nets rerouted;
+                             checker 62 markers, 57 held nets
+pass 3                       4 router markers, 464 nets rerouted;
+                             checker 42 markers, 39 held nets
+stopped                      each pass routes every ECO net anew, and
+                             the new wires meet other held wires
+===========================  =========================================
+
+===========================  =========================================
+repair passes on the last database (commit ``cff8664``)
+----------------------------------------------------------------------
+passes 1, 2                  as above; checker 62 markers, 57 held nets
+repair 1 (96 nets)           4 router markers; checker 43 markers
+                             (25 held nets, 15 between nets of
+                             different routing sessions)
+repair 2 (58 nets)           6 router markers; checker 44 markers
+repair 3                     killed by the out-of-memory killer while a
+                             clean-clone run was in its 1.0 detailed
+                             route
+===========================  =========================================
+
+Neither converges, and for the same reason: the router does not check corner
+spacing or end-of-line keep-outs against special wiring, so every wire that
+it routes again next to a held one can break them, whichever wires it
+reroutes. The repair passes count markers between two rerouted nets that
+different sessions routed, since each was special wiring to the other.
