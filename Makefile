@@ -338,9 +338,12 @@ eco-no-return-src:
 # block the new routes, and each later pass releases them and routes in full
 # (at most NR_PASSES). The router's checker (flow/eco_route_check.tcl, a
 # session of its own) then reads the areas of the rerouted wires and new
-# cells, and while it or the router finds markers, a repair pass
-# (flow/eco_route_repair.tcl) routes again the nets that they name, held or
-# rerouted, on that database (at most NR_REPAIRS). If markers remain after
+# cells, and while it finds markers, a repair pass (flow/eco_route_repair.tcl)
+# routes again the nets that they name, held or rerouted, and those of the
+# router's own last markers, on that database (at most NR_REPAIRS). The loop
+# ends when the checker finds none: router markers that it does not confirm
+# (the clock tree's double-spacing rule, which sign-off does not check) are
+# listed in eco_route_router_markers.txt and do not stop the stage. If markers remain after
 # the last repair, the layout is still finished for sign-off to measure, and
 # the stage fails (so does make signoff, after signing off what it can).
 # The timing ECO's own stage (flow/eco.tcl) then mends hold and slew on it
@@ -385,7 +388,8 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	if [[ -f $(NR_ROUTE)/6_final.odb && "$$(cat $(STAMPS)/eco_no_return.key 2>/dev/null)" == "$$key" ]]; then \
 	  echo "eco-no-return: inputs unchanged, keeping $(NR_ROUTE)/6_final.odb"; \
 	else \
-	  rm -f $(STAMPS)/eco_no_return.key $(NR_ROUTE)/eco_route_open.txt $(NR_RESULTS)/6_final.odb; \
+	  rm -f $(STAMPS)/eco_no_return.key $(NR_ROUTE)/eco_route_open.txt $(NR_RESULTS)/6_final.odb \
+	    $(NR_ROUTE)/eco_route_router_markers.txt; \
 	  release=$(NR_ROUTE)/eco_route_release.txt; \
 	  : > $$release; \
 	  for pass in $$(seq $(NR_PASSES)); do \
@@ -414,7 +418,15 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	    $(FLOW_ENV) ECO_CHECK_DB=$(NR_ROUTE)/6_1_fill.odb ECO_OUT=$(NR_ROUTE) \
 	      $(OPENROAD) flow/eco_route_check.tcl > $(NR_LOGS)/7_3_check_$$repair.log 2>&1 || check=$$?; \
 	    grep "^eco_route" $(NR_LOGS)/7_3_check_$$repair.log; \
-	    if (( check == 0 && status == 0 )); then break; fi; \
+	    if (( check == 0 )); then \
+	      if (( status != 0 )); then \
+	        { echo "router markers left after repair $$repair, none of them found by the checker:"; \
+	          grep -A2 "violation type" $(NR_ROUTE)/repair_$$repair/eco_route_drc.rpt; } \
+	          > $(NR_ROUTE)/eco_route_router_markers.txt; \
+	        cat $(NR_ROUTE)/eco_route_router_markers.txt; \
+	      fi; \
+	      break; \
+	    fi; \
 	    if (( check != 0 && check != 2 && check != 3 )); then \
 	      tail -20 $(NR_LOGS)/7_3_check_$$repair.log; \
 	      echo "eco-no-return: check $$repair ended with status $$check"; \
