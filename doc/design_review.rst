@@ -156,12 +156,13 @@ The last column names the test or run that covers the case.
        a routed ECO cannot converge (timing ECO runs 2 and 3).
      - high
      - ``make eco-no-return`` first routes an unchanged copy of the 1.0
-       database the way the ECO does, with every untouched net held as fixed
-       special wiring and given its own wire back, and fails unless that
-       gives 0 markers and 0 nets rerouted.
+       database the way the ECO does, with every untouched net held as
+       routing obstructions (special wiring up to the fourth ECO layout) and
+       given its own wire back, and fails unless that gives 0 markers and 0
+       nets rerouted.
      - ``make eco-no-return-baseline`` (run record "Routing baseline for the
-       routed ECO", runs 7 and the bad input), and its pass inside each
-       ``make signoff``
+       routed ECO", runs 7 and 8 and the bad input), and its pass inside each
+       ``make eco-no-return``
    * - E2
      - The 1.0 Liberty models carry only the latest clock-to-output (at SS
        ``score_data[0]`` at 697 ps, earliest change 464 ps), so the SoC
@@ -182,7 +183,9 @@ The last column names the test or run that covers the case.
        any part fails.
      - not yet covered: no ``make signoff`` of release 1.1 in a clean clone
        has completed (run record "make signoff from a clean checkout",
-       "Runs for release 1.1")
+       "Runs for release 1.1"). Its second half, ``make signoff-no-return``,
+       ran in the workspace on the fifth ECO layout and failed as it should
+       on the two stale pending rows (run record "No-return ECO").
    * - E4
      - The ECO's new flops could miss the scan chains or sit on another
        clock than the patched RTL gives them, and equivalence, which compares

@@ -507,7 +507,7 @@ proc eco_route_check { rerouted new_insts report_dir { sessions {} } } {
         # Between rerouted wires and new cells alone: if one routing session
         # routed every net in it, the router's own check passed it, and it is
         # listed, not counted. Nets routed in different sessions (a pass and
-        # a repair) were special wiring to each other and are counted.
+        # a repair) were held to each other and are counted.
         set routed_in {}
         foreach source [lsort -unique $sources] {
           if { [regexp {^net:(.*)$} $source -> name] } {

@@ -3,8 +3,10 @@
 # rerouted ones alike, lose their wires and are routed again, with every other
 # net held (flow/eco_route.tcl). Each pass that starts from the 1.0 database
 # again routes all the ECO's nets anew, and their new wires meet other held
-# wires (run record "No-return ECO", fourth ECO layout); a repair pass moves
-# only the wires in the markers, so the markers' count falls from pass to pass.
+# wires; a repair pass moves only the wires in the markers. With held nets as
+# special wiring repairs did not converge (62, 43, 44 markers); as
+# obstructions, one repair left none (run record "No-return ECO", fourth and
+# fifth attempts).
 #
 # Reads ECO_REPAIR_IN and writes ECO_REPAIR_OUT, and in ECO_REPAIR_DIR the
 # router's report, the nets that this pass rerouted (eco_route_nets.txt) and

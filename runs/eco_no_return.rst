@@ -247,3 +247,107 @@ spacing or end-of-line keep-outs against special wiring, so every wire that
 it routes again next to a held one can break them, whichever wires it
 reroutes. The repair passes count markers between two rerouted nets that
 different sessions routed, since each was special wiring to the other.
+
+Fifth attempt: held nets as obstructions
+----------------------------------------
+
+The router computes corners, and so corner spacing and end-of-line
+keep-outs, for a fixed shape only where the shape's owner is a net or an
+obstruction; special wiring it checks for shorts and spacing only, which is
+what the first four attempts show. So each held net now stands in as routing
+obstructions, one a shape of its wire, via or patch (commit ``f30c648``).
+The net itself stays special with no shapes and its cell pins off it, so no
+router sees it, and the obstructions go again when the net gets its wire
+back. A marker against an obstruction names no net, so the stage traces it
+to the held net whose obstruction on that layer lies within 0.1 um of the
+marker. The baseline still passes (0 markers, 0 nets rerouted, 1.2 to 1.4
+min).
+
+``make eco-no-return-only`` in the workspace (8 threads):
+
+===========================  =========================================
+step                         result
+===========================  =========================================
+pass 1 (3 iterations)        75 router markers, 38 held nets in them
+pass 2                       2 router markers, 2 held nets; 432 nets
+                             rerouted
+pass 3                       0 router markers, 433 nets rerouted
+checker on pass 3            7 markers (3 held nets): two end-of-line
+                             keep-outs of held wires, at a rerouted
+                             clock net on M4 and at a new flop's pin
+                             (``_039577_``), and one M4 corner spacing
+                             between a held net and a rerouted clock net
+repair 1 (5 nets)            checker 0 markers; the router left 5
+                             spacing markers on the clock net
+                             ``clknet_0_u_range_scorer.g_acc[0].sum_clk``
+repair 2 (that net)          checker 0 markers; the router left 6
+===========================  =========================================
+
+The router's markers in repairs 1 and 2 are spacings of that clock net to
+held obstructions on M3 and to VSS on M2, 18 to 27 nm: the clock tree gave
+the net a double-spacing rule (``CTS_NDR_152``), and the router measures it
+by that rule, which the technology rules, the checker and sign-off do not ask
+for. The loop at that commit went on while the router had markers, so it was
+stopped in repair 3, and it now ends when the checker finds none and lists
+the router's leftover markers in ``eco_route_router_markers.txt`` (commit
+``05f7990``). The layout is the database of repair 2, taken to
+``6_final.odb`` with the stage's own commands and its content key, so that
+``make signoff-no-return`` at ``05f7990`` went on from there (timing ECO,
+sign-off and own checks). That stage has not yet run from the start at
+``05f7990`` or later, in the workspace or a clean clone.
+
+Sign-off of the fifth ECO layout
+--------------------------------
+
+``make signoff-no-return SIGNOFF_ARGS=--record`` at ``05f7990`` in the
+workspace (55 min 51 s): the route kept by its content key, the timing ECO
+(no change: setup at SS +24.1 ps, hold at FF +5.8 ps, no slew miss), then
+``signoff run signoff/rayl_no_return.toml`` and the own checks::
+
+    FAIL  drc          3 of 4 items passed, 584 s
+            fail pending/*: nothing fails under the pending row rayl_no_return:drc: remove the row
+    FAIL  routing      6 of 7 items passed, 1921 s
+            fail pending/*: nothing fails under the pending row rayl_no_return:routing: remove the row
+    SIGNOFF FAIL rayl_no_return (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+The only failing items are the two rows that ``signoff/pending`` still held
+for the third layout's misses: routing and drc found nothing (0 router
+violations, 0 drc violations). The rows are removed, and the release run
+below reads the layout again without them. Every other check passed, and so
+did every own check (make exited 2 only for the sign-off verdict):
+
+================================  ==========================================
+check                             result on the fifth ECO layout
+================================  ==========================================
+frozen                            cells added 220, moved 0, removed 0,
+                                  resized 0; nets rerouted 429
+slack                             setup SS +24.1 ps, hold FF +5.9 ps
+power, ir                         62.95 mW; 0.93% (6.50 mV)
+``clock-report``                  PASS at SS and FF (skew 90.5 ps at SS,
+                                  58.7 ps at FF)
+``stage-slack``                   PASS: setup SS box stage 1 +24.1 ps,
+                                  triangle stage 9 +64.5 ps; hold FF box
+                                  stage 4 +9.8 ps, triangle stage 2 +8.8 ps
+``vt-util``                       PASS, SLVT 5.7%
+``scan-shift``                    PASS, 8 chains, 1,720 shifts
+``xstate``, ``xstate-synth``      PASS, 20 of 20 each, on the patched RTL
+                                  and its synthesis
+================================  ==========================================
+
+``runs/signoff.csv`` holds this run's figures (``--record``).
+
+================================  ============  ============  ============  ============
+sign-off of the ECO layout        second        third         fifth         fifth, release
+================================  ============  ============  ============  ============
+held nets as                      special       special       obstructions  obstructions
+nets over new cells released      no            75            75            75
+routing passes, repairs           3, 0          2, 0          3, 2          3, 2
+cells added / moved / removed     220 / 0 / 0   220 / 0 / 0   220 / 0 / 0   see below
+nets rerouted (sign-off)          332           404           429           see below
+setup SS / hold FF (ps)           24.1 / 5.9    24.2 / 5.9    24.1 / 5.9    see below
+lvs shorts                        20            0             0             see below
+routing: misses                   126           61            0             see below
+drc misses (M2.S.6, M3.S.6)       14            9             0             see below
+checks passed                     26            27            27 (2 stale   see below
+                                                              pending rows)
+================================  ============  ============  ============  ============

@@ -168,3 +168,18 @@ The mechanism of the first markers inside the router is still not traced.
 The baseline shows only that the held database gives the router nothing to
 flag and that every held net comes back bit for bit.
 
+
+Run 8: held nets as obstructions
+--------------------------------
+
+From commit ``f30c648`` held nets stand in as routing obstructions, one a
+shape, instead of special wiring (run record "No-return ECO", fifth
+attempt). The baseline, by hand with 12 threads and then in ``make
+eco-no-return-only`` with 8, passed both times::
+
+    eco_route: 81072 nets held, 1 to route, 26 s
+    eco_route: markers 0, nets rerouted 1, held nets in markers 0
+    eco_route_baseline: PASS, 0 markers, 0 nets rerouted, 1.2 min
+
+(1.4 min in the make run, with 40 s to hold the nets). Peak memory was
+6.4 GB.

@@ -297,3 +297,17 @@ killer stopped the router (``Command terminated by signal 9``, 26.0 GB at
 its peak) while ECO trial runs and a sign-off run shared the machine. No
 clean-clone run of release 1.1 has completed yet, so one ``make signoff``
 for both layouts has not been shown.
+
+Six more clean-clone runs of release 1.1 were started and stopped on purpose
+(25 and 26 December 2026, UTC), each because the ECO stage changed under it or
+could not end in time, before any reached the ECO part: at ``0cb54e3``
+(20:54 to 21:11, in the clock tree; its checker ran inside the routing
+session and saw nothing), ``c2c91aa`` (21:13 to 21:30, global route; the
+first pass's check failed the stage on unfinished routing), ``15b5196``
+(21:31 to 22:05; release passes replaced by repair passes), ``5ec754f``
+(22:05 to 22:36; markers between nets of different routing sessions were not
+counted), ``cff8664`` (22:36 to 23:37, 1.0 detailed route; repair passes did
+not converge) and ``f30c648`` (00:13, synthesis; it and its release steps
+could not have ended within the session). The ECO layout of the fifth
+attempt was signed off in the workspace instead (run record "No-return ECO").
+One ``make signoff`` for both layouts in a clean clone is still open.

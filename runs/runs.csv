@@ -41,3 +41,7 @@ eco_no_return_trial_run1,eco_route,,,,,30,
 eco_no_return_make1,eco,-33.8,,5.4,,0,
 eco_no_return_make2_signoff,signoff,24.2,,5.8,,12,
 eco_no_return_b_signoff,signoff,24.1,,5.9,,14,11169
+eco_no_return_d_release_pass3,eco_route,,,,,42,
+eco_no_return_d_repair2,eco_route,,,,,44,
+eco_no_return_e_repair2,eco_route,,,,,0,
+eco_no_return_e_signoff,signoff,24.1,,5.9,,0,11169

@@ -23,11 +23,11 @@ rayl_no_return,core_area_um2,26244
 rayl_no_return,die_area_um2,27662.3
 rayl_no_return,excepted_endpoints,8
 rayl_no_return,exceptions,6
-rayl_no_return,hold_slack_ns,0.005902
+rayl_no_return,hold_slack_ns,0.005924
 rayl_no_return,max_delays_ns,11
 rayl_no_return,period_ns,1
-rayl_no_return,power_mw,62.9506
-rayl_no_return,setup_slack_ns,0.024172
+rayl_no_return,power_mw,62.951
+rayl_no_return,setup_slack_ns,0.024137
 rayl_no_return,synth_cells,74993
 rayl_no_return,timed_endpoints,42804
-rayl_no_return,wire_length_um,417763
+rayl_no_return,wire_length_um,417741
