@@ -473,6 +473,14 @@ eco-no-return-only: eco-no-return-synth eco-no-return-logic eco-no-return-baseli
 	  exit 1; \
 	fi
 
+# Layout picture of the ECO: the area of its new cells, with the rerouted nets
+.PHONY: image-eco-no-return
+image-eco-no-return:
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen ECO_DB=$(NR_RESULTS)/6_final.odb \
+	  ECO_NEW_INSTS=$(NR_ROUTE)/eco_route_new_insts.txt ECO_NETS=$(NR_ROUTE)/eco_route_nets.txt \
+	  ECO_IMAGE=$(CURDIR)/runs/eco_no_return.png ECO_VIEW=$(NR_ROUTE)/save_image_view.tcl \
+	  $(OPENROAD) flow/scripts/save_image_eco.tcl
+
 # Release 1.1, after make signoff: the views from the ECO layout and their
 # checks against the 1.1 configuration, then its release bars
 NR_VIEWS_OUT ?= build/views_no_return
