@@ -310,7 +310,8 @@ workspace (55 min 51 s): the route kept by its content key, the timing ECO
             fail pending/*: nothing fails under the pending row rayl_no_return:routing: remove the row
     SIGNOFF FAIL rayl_no_return (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
 
-The only failing items are the two rows that ``signoff/pending`` still held
+("27 + 2 stale" below: 27 checks passed, and routing and drc failed only on
+those rows.) The only failing items are the two rows that ``signoff/pending`` still held
 for the third layout's misses: routing and drc found nothing (0 router
 violations, 0 drc violations). The rows are removed, and the release run
 below reads the layout again without them. Every other check passed, and so
@@ -342,12 +343,30 @@ sign-off of the ECO layout        second        third         fifth         fift
 held nets as                      special       special       obstructions  obstructions
 nets over new cells released      no            75            75            75
 routing passes, repairs           3, 0          2, 0          3, 2          3, 2
-cells added / moved / removed     220 / 0 / 0   220 / 0 / 0   220 / 0 / 0   see below
-nets rerouted (sign-off)          332           404           429           see below
-setup SS / hold FF (ps)           24.1 / 5.9    24.2 / 5.9    24.1 / 5.9    see below
-lvs shorts                        20            0             0             see below
-routing: misses                   126           61            0             see below
-drc misses (M2.S.6, M3.S.6)       14            9             0             see below
-checks passed                     26            27            27 (2 stale   see below
-                                                              pending rows)
+cells added / moved / removed     220 / 0 / 0   220 / 0 / 0   220 / 0 / 0   220 / 0 / 0
+nets rerouted (sign-off)          332           404           429           429
+setup SS / hold FF (ps)           24.1 / 5.9    24.2 / 5.9    24.1 / 5.9    24.1 / 5.9
+lvs shorts                        20            0             0             0
+routing: misses                   126           61            0             0
+drc misses (M2.S.6, M3.S.6)       14            9             0             0
+checks passed                     26            27            27 + 2 stale  30, PASS
 ================================  ============  ============  ============  ============
+
+Release run of the fifth ECO layout
+-----------------------------------
+
+With the stale rows gone, ``signoff run signoff/rayl_no_return.toml
+--release --out build/signoff/release_no_return_ws -j 7`` at ``ad758ae`` (in
+the workspace, 33 min) read::
+
+    PASS  drc          3 of 3 items passed, 655 s
+    PASS  routing      6 of 6 items passed, 1909 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rayl_no_return: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Beside it, ``make release-no-return`` built the views from the ECO layout and
+passed ``liberty-check`` with the 1.1 port list (least earliest-output
+margin ``axi_*`` 91.4 ps at SS, 48.0 ps at FF; ``score_*`` 118.3 and
+68.8 ps) and ``abstract-check`` (432 of 432 nets, 0 routing violations); it
+was stopped before its own ``--release`` run, which would have repeated the
+one above. None of this ran in a clean clone.

@@ -45,3 +45,4 @@ eco_no_return_d_release_pass3,eco_route,,,,,42,
 eco_no_return_d_repair2,eco_route,,,,,44,
 eco_no_return_e_repair2,eco_route,,,,,0,
 eco_no_return_e_signoff,signoff,24.1,,5.9,,0,11169
+eco_no_return_e_release,signoff,24.1,,5.9,,0,11169
