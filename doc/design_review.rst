@@ -181,11 +181,13 @@ The last column names the test or run that covers the case.
      - One ``make signoff`` signs off the 1.0 layout and then builds and
        signs off the ECO layout, with the own checks on both, and fails if
        any part fails.
-     - not yet covered: no ``make signoff`` of release 1.1 in a clean clone
-       has completed (run record "make signoff from a clean checkout",
-       "Runs for release 1.1"). Its second half, ``make signoff-no-return``,
-       ran in the workspace on the fifth ECO layout and failed as it should
-       on the two stale pending rows (run record "No-return ECO").
+     - ``make signoff`` in a clean clone at commit ``bd354b5`` from an empty
+       build folder (run record "make signoff from a clean checkout", ninth
+       run): SIGNOFF PASS for the 1.0 layout (28 passed) and for the ECO
+       layout (28 passed), every own check passing on both, exit status 0.
+       The target's failing path was seen in the workspace, where ``make
+       signoff-no-return`` failed on two stale pending rows (run record
+       "No-return ECO").
    * - E4
      - The ECO's new flops could miss the scan chains or sit on another
        clock than the patched RTL gives them, and equivalence, which compares

@@ -337,20 +337,24 @@ power, ir                         62.95 mW; 0.93% (6.50 mV)
 
 ``runs/signoff.csv`` holds this run's figures (``--record``).
 
-================================  ============  ============  ============  ============
-sign-off of the ECO layout        second        third         fifth         fifth, release
-================================  ============  ============  ============  ============
-held nets as                      special       special       obstructions  obstructions
-nets over new cells released      no            75            75            75
-routing passes, repairs           3, 0          2, 0          3, 2          3, 2
-cells added / moved / removed     220 / 0 / 0   220 / 0 / 0   220 / 0 / 0   220 / 0 / 0
-nets rerouted (sign-off)          332           404           429           429
-setup SS / hold FF (ps)           24.1 / 5.9    24.2 / 5.9    24.1 / 5.9    24.1 / 5.9
-lvs shorts                        20            0             0             0
-routing: misses                   126           61            0             0
-drc misses (M2.S.6, M3.S.6)       14            9             0             0
-checks passed                     26            27            27 + 2 stale  30, PASS
-================================  ============  ============  ============  ============
+================================  ============  ============  ============  ============  ============
+sign-off of the ECO layout        second        third         fifth         5th, release  clean clone
+================================  ============  ============  ============  ============  ============
+held nets as                      special       special       obstructions  obstructions  obstructions
+nets over new cells released      no            75            75            75            75
+routing passes, repairs           3, 0          2, 0          3, 2          3, 2          3, 1
+cells added / moved / removed     220 / 0 / 0   220 / 0 / 0   220 / 0 / 0   220 / 0 / 0   220 / 0 / 0
+nets rerouted (sign-off)          332           404           429           429           429
+setup SS / hold FF (ps)           24.1 / 5.9    24.2 / 5.9    24.1 / 5.9    24.1 / 5.9    24.1 / 5.9
+lvs shorts                        20            0             0             0             0
+routing: misses                   126           61            0             0             0
+drc misses (M2.S.6, M3.S.6)       14            9             0             0             0
+checks passed                     26            27            27 + 2 stale  30, PASS      29, PASS
+================================  ============  ============  ============  ============  ============
+
+The last column is release 1.1's layout, made from the start in a clean
+clone (section "Release layout: the stage from its start in a clean clone");
+its 29 checks are without the lock, which a clone cannot compare.
 
 Release run of the fifth ECO layout
 -----------------------------------
@@ -370,3 +374,33 @@ margin ``axi_*`` 91.4 ps at SS, 48.0 ps at FF; ``score_*`` 118.3 and
 68.8 ps) and ``abstract-check`` (432 of 432 nets, 0 routing violations); it
 was stopped before its own ``--release`` run, which would have repeated the
 one above. None of this ran in a clean clone.
+
+Release layout: the stage from its start in a clean clone
+---------------------------------------------------------
+
+``make signoff`` in a clean clone at ``bd354b5`` with an empty build folder
+ran ``make eco-no-return`` from its start on the 1.0 database that it had
+just rebuilt (run record "make signoff from a clean checkout", ninth run;
+26 December 2026, 05:01 to 05:54 UTC). This is release 1.1's layout.
+
+- Routing baseline: 0 markers, 0 nets rerouted.
+- Edit: 8 input buffers, 172 logic cells, 31 flops, 7 output buffers and 2
+  hold buffers (``u_range_scorer.no_return_stage5`` at -11.5 and -0.2 ps);
+  75 nets of 1.0 over the new cells released; 431 nets to route.
+- Routing passes 1 to 3: 75, 2 and 0 router markers, 397, 432 and 433 nets
+  rerouted, the same counts as the fifth attempt's.
+- Checker: 7 markers (3 held nets), repair 1 routed 5 nets again, checker:
+  0 markers, so the loop ended after one repair (the fifth attempt's stage
+  went on to a second under the rule of its day). The router kept 5
+  spacing markers of ``clknet_0_u_range_scorer.g_acc[0].sum_clk`` under
+  its double-spacing rule (3 against held wires on M3 and M4, 2 against
+  VSS on M2), listed in ``eco_route_router_markers.txt``.
+- Timing step: before and after, setup at SS +24.1 ps, hold at FF +5.8 ps,
+  hold at SS +16.2 ps, 0 pins over their max slew; core_clk skew 90.5 ps.
+
+Sign-off of this layout in the same ``make signoff``: **SIGNOFF PASS
+rayl_no_return: 28 passed**; cells added 220, moved 0, removed 0, resized 0,
+nets rerouted 429; setup at SS +24.1 ps, hold at FF +5.9 ps (1.0: +24.2 and
++5.9 ps), 62.95 mW, IR drop 0.93%, wire length 417,743 um (1.0:
+415,803 um). ``make release-no-return`` in the same clone read **SIGNOFF
+PASS rayl_no_return: 29 passed** with ``--release`` (record 18 of 18).

@@ -294,9 +294,8 @@ and at ``d2809c3`` (stopped in placement) the held nets still lacked their
 patches (run record "No-return ECO"). The eighth run, at ``cf7399c``, died
 in the 1.0 detailed route, 19 min 28 s in, when the kernel's out-of-memory
 killer stopped the router (``Command terminated by signal 9``, 26.0 GB at
-its peak) while ECO trial runs and a sign-off run shared the machine. No
-clean-clone run of release 1.1 has completed yet, so one ``make signoff``
-for both layouts has not been shown.
+its peak) while ECO trial runs and a sign-off run shared the machine. None of these
+runs completed.
 
 Six more clean-clone runs of release 1.1 were started and stopped on purpose
 (25 and 26 December 2026, UTC), each because the ECO stage changed under it or
@@ -310,4 +309,86 @@ counted), ``cff8664`` (22:36 to 23:37, 1.0 detailed route; repair passes did
 not converge) and ``f30c648`` (00:13, synthesis; it and its release steps
 could not have ended within the session). The ECO layout of the fifth
 attempt was signed off in the workspace instead (run record "No-return ECO").
-One ``make signoff`` for both layouts in a clean clone is still open.
+The ninth run below is the one ``make signoff`` for both layouts in a clean
+clone.
+
+Ninth run: release 1.1, both layouts in one make signoff
+--------------------------------------------------------
+
+A new clone at commit ``bd354b5``, with an empty ``build/`` and an empty
+home directory, run as in the first run, with ``SIGNOFF_ARGS=--record``
+(26 December 2026, UTC). Nothing else ran on the machine during it.
+
+Times from the databases' stamps and logs: start 02:59, synthesis 03:00,
+placement 03:09, clock tree 03:16, global route 03:29, detailed route 04:32
+(1 h 02 min 18 s, peak memory 28.9 GB), GDS 04:37, timing ECO database
+04:40, 1.0 sign-off run done 04:57, then the own checks on the 1.0 layout;
+no-return ECO: routing baseline done 05:05, routing passes 1 to 3 done
+05:14, 05:29 and 05:39, check 05:40, repair 1 05:46, check 05:47, Vt step
+and ECO database 05:54; 1.1 sign-off run done 06:19, own checks on the ECO
+layout done 06:23. 3 h 23 min 44 s in all (``/usr/bin/time``: peak 28.9 GB,
+503% CPU).
+
+Result: exit status 0::
+
+    SIGNOFF PASS rayl: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rayl_no_return: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock is not applicable in a clone, which has no lock to compare.
+
+================================  ==========================================
+part                              result
+================================  ==========================================
+1.0: ``signoff run``              SIGNOFF PASS, 28 passed; setup SS
+                                  +24.2 ps, hold FF +5.9 ps, 62.95 mW; the
+                                  1.0 rows of ``runs/signoff.csv`` equal
+                                  the committed ones
+1.0: own checks                   ``clock-report`` PASS (core_clk skew
+                                  90.5 ps SS, 57.9 ps FF), ``stage-slack``
+                                  PASS, ``vt-util`` PASS (SLVT 5.7%),
+                                  ``scan-shift`` PASS (8 chains, 10,141
+                                  scan flops, 1,691 shifts), ``xstate`` and ``xstate-synth``
+                                  PASS (20 of 20 each)
+ECO routing                       routing baseline 0 markers, 0 nets
+                                  rerouted; passes 1 to 3: 75, 2 and 0
+                                  router markers (397, 432 and 433 nets
+                                  rerouted); checker 7 markers (3 held
+                                  nets); repair 1 routed 5 nets again;
+                                  checker 0 markers. The router kept 5
+                                  spacing markers of the clock net
+                                  ``clknet_0_u_range_scorer.g_acc[0].sum_clk``
+                                  (its double-spacing rule), which the
+                                  checker does not find
+ECO timing step                   after: setup SS +24.1 ps, hold FF
+                                  +5.8 ps, 0 pins over their max slew
+1.1: ``signoff run``              SIGNOFF PASS, 28 passed (frozen 5 of 5,
+                                  routing 6 of 6, drc 3 of 3, lvs 7 of 7,
+                                  goals 7 of 7); cells added 220, moved 0,
+                                  removed 0, resized 0, nets rerouted 429;
+                                  setup SS +24.1 ps, hold FF +5.9 ps,
+                                  62.95 mW, IR drop 0.93%
+1.1: own checks                   ``clock-report`` PASS (core_clk skew
+                                  90.5 ps SS, 58.7 ps FF), ``stage-slack``
+                                  PASS (setup SS box stage 1 +24.1 ps,
+                                  triangle stage 9 +64.5 ps; hold FF box
+                                  stage 4 +9.8 ps, triangle stage 2
+                                  +8.8 ps), ``vt-util`` PASS (SLVT 5.7%),
+                                  ``scan-shift`` PASS (8 chains, 10,172
+                                  scan flops, 1,720 shifts), ``xstate`` and ``xstate-synth``
+                                  on the patched copy PASS (20 of 20 each)
+================================  ==========================================
+
+The ECO's routing ran as on the fifth ECO layout in the workspace up to its
+first repair, with the same marker counts; the workspace layout had one more
+repair pass (run record "No-return ECO"), so the clone's wire length is
+417,743 um against 417,741 um there. ``runs/signoff.csv`` is the file that
+this run wrote.
+
+``make release-no-return`` followed in the same clone with the same empty
+home directory (06:23 to 07:05 UTC, 41 min 54 s), exit status 0: views from
+the ECO layout; ``liberty-check`` PASS with the 1.1 port list (least
+earliest-output margin ``axi_*`` 91.4 ps at SS and 48.0 ps at FF);
+``abstract-check`` PASS (432 of 432 nets); ``signoff run
+signoff/rayl_no_return.toml --release``::
+
+    SIGNOFF PASS rayl_no_return: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults

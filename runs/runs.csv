@@ -46,3 +46,7 @@ eco_no_return_d_repair2,eco_route,,,,,44,
 eco_no_return_e_repair2,eco_route,,,,,0,
 eco_no_return_e_signoff,signoff,24.1,,5.9,,0,11169
 eco_no_return_e_release,signoff,24.1,,5.9,,0,11169
+make_signoff_9_rayl,signoff,24.2,,5.9,,0,11140
+make_signoff_9_no_return_repair1,eco_route,,,,,0,
+make_signoff_9_no_return,signoff,24.1,,5.9,,0,11169
+make_signoff_9_no_return_release,signoff,24.1,,5.9,,0,11169

@@ -30,4 +30,4 @@ rayl_no_return,power_mw,62.951
 rayl_no_return,setup_slack_ns,0.024137
 rayl_no_return,synth_cells,74993
 rayl_no_return,timed_endpoints,42804
-rayl_no_return,wire_length_um,417741
+rayl_no_return,wire_length_um,417743
