@@ -109,7 +109,7 @@ Scan
 In scan shift both clock ports carry the 100 MHz scan clock and ``scan_en``
 is high. Every flop is a scan flop with no asynchronous reset, and every clock
 gate is open while ``scan_en`` is high. Functional use ties ``scan_en`` low.
-The block has eight chains, ``scan_in[k]`` to ``scan_out[k]``, with 10,142
+The block has eight chains, ``scan_in[k]`` to ``scan_out[k]``, with 10,141
 flops in all. The scan flops have only an inverting output, so a chain of odd
 length returns its data inverted.
 
@@ -263,3 +263,38 @@ utilization, final                57.7% of the core with macros, 50.1% of the
 
 The start of placement is the flow's global placement log. The final figures
 are ``make vt-util`` on the sign-off layout.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the 1.0 layout (specification, "No-return ECO").
+For the SoC it changes only the score word: a beam with measured range 0
+adds nothing to the score and the hit count, and ``score_data[61:55]``
+counts such beams (0 to 64); ``score_data[63:62]`` stay reserved and read
+as zero (interface, score table). The outline, the pins, their order, edges
+and layers, the supply pins and the port budgets are those of 1.0, which
+sign-off's frozen check holds.
+
+``make release-no-return`` builds the 1.1 views from the ECO layout into
+``build/views_no_return``, with the same files as above, and checks them
+with the 1.1 port list. The worst margins of the 1.1 models (ps), from the
+release run in a clean clone (README, "Release run of 1.1"):
+
+=========  ==============  ============  ===============  ==============
+ports      setup SS / FF   hold SS / FF  output SS / FF   earliest SS / FF
+=========  ==============  ============  ===============  ==============
+map        135.4 / 271.5   46.3 / 27.6   70.4 / 258.8     164.5 / 85.6
+hyp        104.6 / 293.6   30.3 / 22.2   66.3 / 299.7     237.6 / 138.9
+score      367.1 / 467.3   70.5 / 36.7   181.3 / 358.0    118.3 / 68.7
+axi        433.7 / 703.4   56.0 / 28.0   606.9 / 775.4    91.4 / 48.0
+scan       280.4 / 360.5   53.4 / 26.6   136.2 / 270.2    170.4 / 91.8
+=========  ==============  ============  ===============  ==============
+
+The ECO adds 31 scan flops, stitched into the core_clk chains: the chains
+are 1,434, 1,434, 1,436, 1,434, 1,436, 1,434, 1,464 and 100 flops long
+(10,172 in all), and every chain returns its data true at the port
+(``make scan-shift`` on the ECO layout). Clock insertion is unchanged to
+within 0.2 ps (core_clk mean 385.7 ps at SS against 385.5). The layout has
+81,166 standard cells (220 added: 172 logic, 31 flops, 8 input buffers, 7
+output buffers, 2 hold buffers), 5.7% SLVT, and 57.8% utilization of the
+core with macros (50.2% outside them).
