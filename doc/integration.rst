@@ -78,15 +78,15 @@ the clock as an ideal edge at the pin instead, and their mean insertion is
 then 334.3 ps (``core_clk``) and 355.4 ps (``cfg_clk``) at SS, 205.1 ps and
 210.3 ps at FF. The spread is the late arrival of ``make clock-report``.
 
-========================  ======================  ========  ===========
-interface                 ports                   clock     budget
-========================  ======================  ========  ===========
-map load (west)           ``map_*``               core      550 ps
-AXI4-Lite (west)          ``axi_*``               cfg       1000 ps
-hypotheses (north)        ``hyp_*``               core      400 ps
-scores (east)             ``score_*``             core      400 ps
+========================  =======================  ========  ===========
+interface                 ports                    clock     budget
+========================  =======================  ========  ===========
+map load (west)           ``map_*``                core      550 ps
+AXI4-Lite (west)          ``axi_*``                cfg       1000 ps
+hypotheses (north)        ``hyp_*``                core      400 ps
+scores (east)             ``score_*``              core      400 ps
 scan (south)              ``scan_en``, ``scan_*``  core      550 ps
-========================  ======================  ========  ===========
+========================  =======================  ========  ===========
 
 A budget is the delay that the SoC may spend outside the block on an input
 (after its launch) or an output (before its capture), and the SoC must hold

@@ -254,18 +254,18 @@ sign-off's ``SS.spef`` and ``FF.spef``, the func SDC without driving cells,
 ``find_timing_paths -path_delay min`` to each output. The view's value is
 read at 10 fF plus the pin's capacitance (ps).
 
-================  =====  ================  ================  ===============
-output            edge   SS view / STA     FF view / STA     SS latest model
-================  =====  ================  ================  ===============
-``score_data[0]`` rise   494.03 / 494.03   295.41 / 295.41   727.31
-``score_data[0]`` fall   485.91 / 485.90   294.37 / 294.37   707.61
-``score_valid``   fall   482.84 / 482.83   282.53 / 282.53   734.26
-``hyp_ready``     rise   571.80 / 571.80   344.00 / 344.01   858.49
-``map_ready``     fall   499.00 / 499.00   290.87 / 290.87   687.94
-``axi_rdata[0]``  fall   448.06 / 448.06   259.27 / 259.28   509.63
-``axi_rvalid``    rise   477.63 / 477.63   273.24 / 273.24   697.58
-``scan_out[3]``   rise   519.73 / 519.73   310.44 / 310.44   591.05
-================  =====  ================  ================  ===============
+=================  =====  ================  ================  ===============
+output             edge   SS view / STA     FF view / STA     SS latest model
+=================  =====  ================  ================  ===============
+``score_data[0]``  rise   494.03 / 494.03   295.41 / 295.41   727.31
+``score_data[0]``  fall   485.91 / 485.90   294.37 / 294.37   707.61
+``score_valid``    fall   482.84 / 482.83   282.53 / 282.53   734.26
+``hyp_ready``      rise   571.80 / 571.80   344.00 / 344.01   858.49
+``map_ready``      fall   499.00 / 499.00   290.87 / 290.87   687.94
+``axi_rdata[0]``   fall   448.06 / 448.06   259.27 / 259.28   509.63
+``axi_rvalid``     rise   477.63 / 477.63   273.24 / 273.24   697.58
+``scan_out[3]``    rise   519.73 / 519.73   310.44 / 310.44   591.05
+=================  =====  ================  ================  ===============
 
 At each corner all sixteen pairs (eight outputs, both edges) agree within
 0.02 ps. Read back in plain OpenSTA with both corners defined
