@@ -162,7 +162,9 @@ The last column names the test or run that covers the case.
        nets rerouted.
      - ``make eco-no-return-baseline`` (run record "Routing baseline for the
        routed ECO", runs 7 and 8 and the bad input), and its pass inside each
-       ``make eco-no-return``
+       ``make eco-no-return``, last in the clean-clone ``make signoff`` at
+       ``bd354b5`` (0 markers, 0 nets rerouted; run record "No-return ECO",
+       "Release layout")
    * - E2
      - The 1.0 Liberty models carry only the latest clock-to-output (at SS
        ``score_data[0]`` at 697 ps, earliest change 464 ps), so the SoC
@@ -173,7 +175,9 @@ The last column names the test or run that covers the case.
        0 ps output hold budget, with the configuration's port list.
      - ``make liberty-check`` on the 1.0 views and its bad inputs (run record
        "Hand-off views", "Hold views of the Liberty models"), and in ``make
-       release-no-return`` on the ECO layout's views
+       release-no-return`` on the ECO layout's views in the clean clone at
+       ``bd354b5`` (PASS; earliest output 91.4 ps at SS and 48.0 ps at FF
+       above the hold bound; README, "Release run of 1.1")
    * - E3
      - Two layouts, 1.0 and the ECO's, could each pass in its own run while
        the other had moved on, and nothing would show it.
