@@ -404,3 +404,7 @@ nets rerouted 429; setup at SS +24.1 ps, hold at FF +5.9 ps (1.0: +24.2 and
 +5.9 ps), 62.95 mW, IR drop 0.93%, wire length 417,743 um (1.0:
 415,803 um). ``make release-no-return`` in the same clone read **SIGNOFF
 PASS rayl_no_return: 29 passed** with ``--release`` (record 18 of 18).
+From the workspace, with the lock compared, the same ``--release`` run on
+the clone's ECO layout (``-D layout=``, sign-off configuration as at
+``bd354b5``, 33 min) read **SIGNOFF PASS rayl_no_return: 30 passed** (lock
+1 of 1, record 18 of 18, routing 6 of 6, drc 3 of 3).

@@ -50,3 +50,4 @@ make_signoff_9_rayl,signoff,24.2,,5.9,,0,11140
 make_signoff_9_no_return_repair1,eco_route,,,,,0,
 make_signoff_9_no_return,signoff,24.1,,5.9,,0,11169
 make_signoff_9_no_return_release,signoff,24.1,,5.9,,0,11169
+make_signoff_9_no_return_release_ws_lock,signoff,24.1,,5.9,,0,11169
