@@ -498,3 +498,60 @@ release-no-return:
 	signoff run signoff/rayl_no_return.toml --release --out $(NR_RELEASE_OUT) -j $(THREADS) || \
 	  { echo "make release-no-return: signoff run --release failed"; status=1; }; \
 	exit $$status
+
+# Spare cells (release 1.2) on the 1.1 sign-off database. The stage starts
+# with the routing baseline on an unchanged copy, then
+# flow/scripts/eco_spares_route.sh places the groups (flow/eco_spares.tcl),
+# routes their tie nets with every other net held, and runs the router's
+# checker and repairs as the no-return stage does. The timing ECO's own
+# stage then reads it with sign-off's parasitics in the flow variant
+# eco_spares.
+SP_IN ?= $(NR_RESULTS)/6_final.odb
+SP_VARIANT := eco_spares
+SP_DIR := build/eco/spares
+SP_PASSES := 4
+SP_REPAIRS := 6
+SP_ROUTE := $(WORK)/results/asap7/rayl/$(SP_VARIANT)_route
+SP_RESULTS := $(WORK)/results/asap7/rayl/$(SP_VARIANT)
+SP_LOGS := $(WORK)/logs/asap7/rayl/$(SP_VARIANT)
+SP_SIGNOFF_OUT ?= build/signoff/rayl_spares
+SP_ROUTE_INPUTS = $(SP_IN) flow/eco_spares.tcl flow/eco_route.tcl flow/eco_route_check.tcl \
+  flow/eco_route_repair.tcl flow/scripts/eco_spares_route.sh
+.PHONY: eco-spares eco-spares-only eco-spares-baseline
+
+eco-spares: eco-no-return
+	$(MAKE) --no-print-directory eco-spares-only
+
+eco-spares-baseline:
+	mkdir -p $(SP_LOGS) $(SP_DIR)/baseline
+	$(FLOW_ENV) ECO_IN=$(abspath $(SP_IN)) ECO_OUT=$(abspath $(SP_DIR))/baseline \
+	  $(OPENROAD) flow/eco_route_baseline.tcl 2>&1 | tee $(SP_LOGS)/7_1_baseline.log
+
+eco-spares-only: eco-spares-baseline
+	mkdir -p $(STAMPS)
+	key=$$(flow/scripts/content_key.sh "$(THREADS)" $(SP_ROUTE_INPUTS)); \
+	if [[ -f $(SP_ROUTE)/6_final.odb && "$$(cat $(STAMPS)/eco_spares.key 2>/dev/null)" == "$$key" ]]; then \
+	  echo "eco-spares: inputs unchanged, keeping $(SP_ROUTE)/6_final.odb"; \
+	else \
+	  rm -f $(STAMPS)/eco_spares.key $(SP_RESULTS)/6_final.odb; \
+	  status=0; \
+	  $(FLOW_ENV) OPENROAD="$(OPENROAD)" flow/scripts/eco_spares_route.sh $(abspath $(SP_IN)) \
+	    $(SP_ROUTE) $(SP_LOGS) $(SP_PASSES) $(SP_REPAIRS) || status=$$?; \
+	  [[ -f $(SP_ROUTE)/6_final.odb ]] || exit 1; \
+	  (( status != 0 )) || echo "$$key" > $(STAMPS)/eco_spares.key; \
+	fi
+	$(MAKE) --no-print-directory eco-only ECO_IN=$(SP_ROUTE)/6_final.odb ECO_VARIANT=$(SP_VARIANT) \
+	  ECO_SPEF_RUN=build/signoff/eco-spares-spef
+	@if [[ -f $(SP_ROUTE)/eco_route_open.txt ]]; then \
+	  echo "eco-spares: FAIL, the checker's markers remain; the layout is written for sign-off to measure:"; \
+	  cat $(SP_ROUTE)/eco_route_open.txt; \
+	  exit 1; \
+	fi
+
+# The planned 1.3 change built from spares in memory, with hold at FF
+.PHONY: spares-example
+SPARES_EXAMPLE_DB ?= $(SP_RESULTS)/6_final.odb
+spares-example:
+	mkdir -p $(SP_DIR)/example
+	$(FLOW_ENV) SPARES_DB=$(abspath $(SPARES_EXAMPLE_DB)) SPARES_EXAMPLE_WORK=$(abspath $(SP_DIR))/example \
+	  $(OPENROAD) flow/spares_example.tcl 2>&1 | tee $(SP_DIR)/example/spares_example.log

@@ -1,5 +1,5 @@
 RAYL specification
-=================
+==================
 
 RAYL is the ray-casting likelihood engine of the localization SoC. For every
 pose hypothesis that the particle filter sends, it casts each beam of the
@@ -628,3 +628,169 @@ nets rerouted            310          about 205 new nets, and about 100 existing
 
 The ECO's own sign-off configuration (``signoff/rayl_no_return.toml``) bounds
 cells added and nets rerouted at twice these estimates and cells moved at 0.
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 adds spare cells to the 1.1 layout, so that a later fix of the
+size of a few registers and gates can be made in the metal layers alone. The
+function, the pins and the timing are those of 1.1. The spares are placed and
+tied by a scripted stage on the 1.1 sign-off database (``make eco-spares``,
+``flow/eco_spares.tcl``), which moves, removes and resizes no 1.1 cell.
+Fillers make room for them and are put back after the route, so the base
+layers are complete and a later metal-only change keeps them.
+
+Groups
+~~~~~~
+
+Spares come in groups. Every group holds the same mix, made of cells that
+the flow already uses, at the sizes that drive its own nets of 30 um and
+more. The second buffer and the third can also serve as hold delay.
+
+=========  =======================  =====  ==========
+kind       cell                     count  inputs on
+=========  =======================  =====  ==========
+flop       ``SDFHx1_ASAP7_75t_L``   2      tie low
+xor        ``XOR2x2_ASAP7_75t_SL``  1      tie low
+ao         ``AO22x1_ASAP7_75t_L``   2      tie low
+aoi        ``AOI21x1_ASAP7_75t_L``  1      tie low
+oai        ``OAI21x1_ASAP7_75t_L``  1      tie high
+nand       ``NAND2x1_ASAP7_75t_L``  2      tie high
+nor        ``NOR2x1_ASAP7_75t_L``   2      tie low
+buf        ``BUFx2_ASAP7_75t_L``    3      tie low
+inv        ``INVx2_ASAP7_75t_L``    2      tie low
+tiehi      ``TIEHIx1_ASAP7_75t_L``  1
+tielo      ``TIELOx1_ASAP7_75t_L``  1
+=========  =======================  =====  ==========
+
+A spare is named ``spare_g<NN>_<kind><i>`` after its group ``NN`` (for
+example ``spare_g05_nand0``), and the group's tie cells
+``spare_g<NN>_tiehi`` and ``spare_g<NN>_tielo`` drive its tie nets
+``spare_g<NN>_hi`` and ``spare_g<NN>_lo``. Each group ties only its own
+inputs. The ASAP7 tie cells carry no fan-out or capacitance limit, so one
+tie cell could serve the whole core, and the first spare taken into use
+would then reroute a net that spans it. Outputs are left open. A spare
+flip-flop has its clock, scan enable, scan input and D on the group's low
+tie, so it is on no clock net and in no chain, and the clock tree, its skew
+and its power stay as released. Spares and tie nets carry ``dont_touch``.
+
+The number of groups follows from two rules. The spares together are about
+1% of the placed logic cells (81,166 in 1.1, taps and fillers left out), and
+every logic cell lies within 20 um (Manhattan) of a group's bounding box.
+The groups start on a staggered grid: rows 18 um apart, groups 36 um apart
+along a row and shifted by 18 um in every other row. Diamonds of 18 um
+around such points tile the plane, so every point is within 18 um of one,
+which leaves 2 um for a group that lands beside its point. A grid point
+with no logic cell within 20 um gets no group, and one whose flop finds no
+free site (inside a macro column) is dropped. Where logic cells are still
+out of reach (along macros and the core's edge), a group is added at the
+left-out cell that has the most left-out cells within reach, until none is
+left. On the 1.1 layout this gives 34 groups on the grid and 14 added, 48
+groups of 18 cells, 864 cells in all (1.06% of the logic cells), with every
+logic cell within 19.5 um of a group.
+
+No group sits within 2 um of a macro (past the row cut of the Floorplan
+section) or within 1 um of the soft blockages in front of every macro pin
+edge, which keep the room for the macro inputs' hold buffers. The floorplan
+keeps no other channel clear.
+
+Placement under the 1.1 wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router checks new wires against held ones, but not a held wire against
+a new cell's own metal. In 1.1, new scan flops under held M2 wires gave lvs
+shorts for that reason. So each spare goes on the nearest free sites, within
+10 um along the rows and 4 um across them from its group's point, that no
+routed M1 shape crosses, and a cell with M2 shapes (of the mix, only
+``SDFHx1``) only where no routed M2 shape crosses it, widened by 18 nm
+along the track. Where a flop finds no such site, it takes the nearest free
+site that no M1 shape crosses, and the 1.1 nets whose M2 shapes cross it are
+routed again. In the placement trial 32 of the 96 flops were placed so, under
+143 nets.
+
+The tie nets are routed new with every other net held, as the no-return ECO
+routed its nets, and the stage starts with the routing baseline on an
+unchanged copy. The stage also routes again the scorer's clock net
+``clknet_0_u_range_scorer.g_acc[0].sum_clk``, which the 1.1 route left at
+single spacing in five places, with its double-spacing rule
+(``CTS_NDR_152``) kept, and reports the router's markers on it.
+
+Taking spares into use
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can add no cell and swap no threshold voltage, so hold
+must be met from the spare buffers. A spare taken into use loses its tie
+connections and its ``dont_touch``. A spare flip-flop takes its clock from
+the nearest leaf net of the clock (or clock gate) that its peers use, the
+leaf whose driving buffer is nearest, and its scan enable from a flop of
+that leaf. It joins the chain next to its nearest flop on that leaf: its
+scan input takes that flop's QN, and the flop that followed takes the new
+flop's QN. Chains invert at every ``SDFHx1``, so the chain's polarity beyond
+the new flop changes, which the scan shift test reads from the netlist. A
+new wire longer than 30 um gets a spare buffer for each 30 um, taken near
+the straight line between its ends.
+
+Worked example: the planned 1.3 change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is planned as a metal-only change: a ``SCORE_CFG`` bit (bit 4),
+reset to 0, which when set restores the 1.0 scoring of no-return beams. It
+is readable over AXI and copied into the core's configuration copy when
+``run`` rises, as the other fields are. ``flow/spares_example.tcl``
+(``make spares-example``) builds it from the spares in memory and estimates
+hold at FF from placement parasitics, as the no-return ECO did, with the
+platform's wire RC added.
+
+The register bit is written as ``bin_shift`` is, through the same
+not-selected and reset nets. Its flop holds the bit, and its QN gives the
+bit inverted. The read-back ORs the bit, gated by the existing
+``SCORE_CFG`` read decode, into ``axi_rdata[4]``'s read value. The copy
+flop sits on the copy clock, and its QN gates stage 4's no-return flag of
+the scorer, so that no beam is skipped and the count in score bits [61:55]
+stays 0.
+
+=================  =====================  ==============  ========================  ===========
+part               spares                 place (um)      farthest cell connected   hold at FF
+=================  =====================  ==============  ========================  ===========
+register bit       ``spare_g05_flop0``    (28.0, 28.8)    27.8 um                   +19.3 ps
+next state         ``spare_g05_nand0``,   (28.2, 29.6)    36.5 um
+                   ``ao0``, ``oai0``,
+                   ``inv0``
+read-back          ``spare_g40_nand0``,   (3.0, 25.2)     27.8 um                   +25.6 ps
+                   ``nor0``, ``ao1``                                                (``axi_rdata[4]``)
+copy flop          ``spare_g14_flop1``    (21.0, 66.8)    28.5 um                   +12.9 ps
+copy input         ``spare_g05_inv1``,    (28.8, 27.9)    35.7 um
+                   ``spare_g09_buf2``     (12.2, 47.1)
+copy output        ``spare_g14_buf1``,    (29.9, 65.5)    34.3 um
+                   ``spare_g15_buf2``     (63.7, 64.9)
+flag gate          ``spare_g36_ao1``      (71.4, 76.5)    19.3 um                   +37.4 ps
+                                                                                    (stage 4)
+=================  =====================  ==============  ========================  ===========
+
+The change takes 14 spares (2 flops, 9 gates and 3 repeaters) and 14 new
+nets, the longest 35.7 um. Every new flop's D and every D that the change
+feeds has at least 12.9 ps of hold without a spare buffer, so none is
+added. (In 1.1, ``no_return_stage5``, fed from a flop on another gated
+clock, was estimated at -11.5 ps without wire RC and needed two buffers.)
+Three buffers of a group bring such a D up by about 10 ps each. The figures
+are from the placement trial, run record "Spare cells".
+
+Estimates
+~~~~~~~~~
+
+These estimates were made from the placement trial, before the first routed
+run of the stage.
+
+=================  ========  ===================================================
+figure             estimate  made up of
+=================  ========  ===================================================
+cells added        864       48 groups of 16 spares and 2 tie cells
+cells moved        0         no 1.1 cell is moved, removed or resized
+nets rerouted      270       96 tie nets, 143 1.1 nets over spare flops, the
+                             scorer's clock net, and about 30 held nets that the
+                             router's passes release
+=================  ========  ===================================================
+
+The stage's own sign-off configuration (``signoff/rayl_spares.toml``) bounds
+cells added and nets rerouted at twice these estimates and cells moved and
+removed at 0.

@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# Placement and routing passes of the spares stage, then the router's checker
+# and repairs, as the no-return stage runs them
+#   flow/scripts/eco_spares_route.sh IN.odb ROUTE_DIR LOG_DIR PASSES REPAIRS
+# Needs RESULTS, REPORTS, FLOW_SDC, PLATFORM_DIR and OPENROAD in the
+# environment. Exit 0: no checker marker left; 1: an error or markers left.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+input=$1
+route=$2
+logs=$3
+passes=$4
+repairs=$5
+read -r -a openroad <<< "$OPENROAD"
+
+mkdir -p "$route" "$logs"
+rm -rf "$route"/repair_* "$route/eco_route_open.txt" "$route/eco_route_router_markers.txt" "$route/6_final.odb"
+
+# Passes
+# The first pass runs the router a few iterations to find the held nets in
+# the way, and each later one releases them and routes in full. A pass that
+# ends with markers on no held net goes on to the checker, which decides.
+release=$route/eco_route_release.txt
+: > "$release"
+status=0
+for pass in $(seq "$passes"); do
+  iterations=$(( pass == 1 ? 3 : 20 ))
+  status=0
+  ECO_IN=$input ECO_OUT=$route ECO_ROUTE_RELEASE=$release ECO_ROUTE_ITERATIONS=$iterations \
+    "${openroad[@]}" "$root/flow/eco_spares.tcl" > "$logs/7_2_place_route_$pass.log" 2>&1 || status=$?
+  grep "^eco: \|^eco_route: " "$logs/7_2_place_route_$pass.log" || true
+  if (( status == 0 || status == 3 )); then
+    break
+  fi
+  if (( status != 2 || pass == passes )); then
+    tail -20 "$logs/7_2_place_route_$pass.log"
+    echo "eco-spares: pass $pass ended with status $status"
+    exit 1
+  fi
+  cat "$route/eco_route_blocking.txt" >> "$release"
+  echo >> "$release"
+  sort -u "$release" | sed '/^$/d' > "$release.new"
+  mv "$release.new" "$release"
+done
+router_report=$route/eco_route_drc.rpt
+
+# Checker and repairs
+sed '/^$/d; s/$/ pass/' "$route/eco_route_nets.txt" > "$route/eco_route_sessions.txt"
+for repair in $(seq 0 "$repairs"); do
+  check=0
+  ECO_CHECK_DB=$route/6_1_fill.odb ECO_OUT=$route \
+    "${openroad[@]}" "$root/flow/eco_route_check.tcl" > "$logs/7_3_check_$repair.log" 2>&1 || check=$?
+  grep "^eco_route" "$logs/7_3_check_$repair.log" || true
+  if (( check == 0 )); then
+    if (( status != 0 )); then
+      { echo "router markers left after repair $repair, none of them found by the checker:"
+        grep -A2 "violation type" "$router_report"; } > "$route/eco_route_router_markers.txt"
+      cat "$route/eco_route_router_markers.txt"
+    fi
+    break
+  fi
+  if (( check != 2 && check != 3 )); then
+    tail -20 "$logs/7_3_check_$repair.log"
+    echo "eco-spares: check $repair ended with status $check"
+    exit 1
+  fi
+  if (( repair == repairs )); then
+    { echo "after $repair repairs: router status $status, checker status $check"
+      grep "^eco_route: check" "$logs/7_3_check_$repair.log"; } > "$route/eco_route_open.txt"
+    break
+  fi
+  dir=$route/repair_$((repair + 1))
+  mkdir -p "$dir"
+  { cat "$route/eco_route_check_nets.txt"; echo
+    if (( status != 0 )); then
+      grep -o 'net:[^ ]*' "$router_report" | sed 's/^net://' | grep -v '^VDD$\|^VSS$' || true
+    fi; } | sort -u | sed '/^$/d' > "$dir/nets.txt"
+  status=0
+  ECO_REPAIR_IN=$route/6_1_fill.odb ECO_REPAIR_OUT=$dir/6_1_fill.odb ECO_REPAIR_DIR=$dir \
+    ECO_REPAIR_NETS=$dir/nets.txt \
+    "${openroad[@]}" "$root/flow/eco_route_repair.tcl" > "$logs/7_4_repair_$((repair + 1)).log" 2>&1 || status=$?
+  grep "^eco_route" "$logs/7_4_repair_$((repair + 1)).log" || true
+  if (( status != 0 && status != 2 )); then
+    tail -20 "$logs/7_4_repair_$((repair + 1)).log"
+    echo "eco-spares: repair $((repair + 1)) ended with status $status"
+    exit 1
+  fi
+  router_report=$dir/eco_route_drc.rpt
+  mv "$dir/6_1_fill.odb" "$route/6_1_fill.odb"
+  sed "/^$/d; s/$/ repair$((repair + 1))/" "$dir/eco_route_nets.txt" >> "$route/eco_route_sessions.txt"
+  sort -u "$route/eco_route_nets.txt" "$dir/eco_route_nets.txt" | sed '/^$/d' > "$route/nets.new"
+  mv "$route/nets.new" "$route/eco_route_nets.txt"
+done
+cp "$route/6_1_fill.odb" "$route/6_final.odb"
+cp "${input%.odb}.sdc" "$route/6_final.sdc"
+[[ ! -f $route/eco_route_open.txt ]]
