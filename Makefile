@@ -145,8 +145,24 @@ SIGNOFF_ARGS ?=
 LAYOUT_RESULTS := $(ECO_RESULTS)
 LAYOUT_CHECKS := clock-report stage-slack vt-util scan-shift
 OWN_CHECKS := xstate xstate-synth
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-releases
+# Parts that do not depend on each other run side by side: the 1.0 sign-off
+# with the no-return ECO, and the 1.1 sign-off with the spares stage. Each
+# part's output goes to a log in SIGNOFF_LOGS, printed when it ends.
+SIGNOFF_LOGS := build/signoff/logs
 signoff: eco
+	mkdir -p $(SIGNOFF_LOGS); \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_LOGS)/rayl.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-releases || status=1; \
+	wait $$base || { echo "make signoff: release 1.0 failed"; status=1; }; \
+	echo "=== release 1.0 ($(SIGNOFF_LOGS)/rayl.log)"; \
+	cat $(SIGNOFF_LOGS)/rayl.log; \
+	exit $$status
+
+# Release 1.0: sign-off and the own checks on the timing ECO's layout, the
+# RTL and its synthesis
+signoff-base:
 	status=0; \
 	signoff run signoff/rayl.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || \
 	  { echo "make signoff: signoff run failed"; status=1; }; \
@@ -158,26 +174,69 @@ signoff: eco
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-no-return || { echo "make signoff: release 1.1 failed"; status=1; }; \
+	exit $$status
+
+# Releases 1.1 and 1.2: the no-return ECO, then its sign-off beside the
+# spares stage
+signoff-releases:
+	status=0; \
+	$(MAKE) --no-print-directory eco-no-return-only || { echo "make signoff: eco-no-return failed"; status=1; \
+	  [[ -f $(NR_RESULTS)/6_final.odb ]] || exit 1; }; \
+	$(MAKE) --no-print-directory signoff-no-return-layout > $(SIGNOFF_LOGS)/rayl_no_return.log 2>&1 & nr=$$!; \
+	$(MAKE) --no-print-directory signoff-spares || { echo "make signoff: release 1.2 failed"; status=1; }; \
+	wait $$nr || { echo "make signoff: release 1.1 failed"; status=1; }; \
+	echo "=== release 1.1 ($(SIGNOFF_LOGS)/rayl_no_return.log)"; \
+	cat $(SIGNOFF_LOGS)/rayl_no_return.log; \
 	exit $$status
 
 # Release 1.1: the no-return ECO on the 1.0 layout, its sign-off and the own
 # checks on the ECO layout, the patched RTL and its synthesis
-.PHONY: signoff-no-return
+.PHONY: signoff-no-return signoff-no-return-layout
 signoff-no-return:
 	status=0; \
 	$(MAKE) --no-print-directory eco-no-return-only || { echo "make signoff: eco-no-return failed"; status=1; \
 	  [[ -f $(NR_RESULTS)/6_final.odb ]] || exit 1; }; \
+	$(MAKE) --no-print-directory signoff-no-return-layout || status=1; \
+	exit $$status
+
+signoff-no-return-layout:
+	status=0; \
 	signoff run signoff/rayl_no_return.toml --out $(NR_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || \
 	  { echo "make signoff: signoff run of the ECO layout failed"; status=1; }; \
 	for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check RESULTS=$(NR_RESULTS) REPORTS=$(NR_RESULTS) \
-	    SPEF=$(NR_RESULTS)/6_final.spef SIGNOFF_PARASITICS=$(abspath $(NR_SIGNOFF_OUT))/parasitics || \
+	    SPEF=$(NR_RESULTS)/6_final.spef SIGNOFF_PARASITICS=$(abspath $(NR_SIGNOFF_OUT))/parasitics \
+	    SCAN_WORK=$(abspath build/scan/$(NR_VARIANT)) || \
 	    { echo "make signoff: $$check failed on the ECO layout"; status=1; }; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -C $(NR_SRC) $$check || \
 	    { echo "make signoff: $$check failed on the patched design"; status=1; }; \
+	done; \
+	exit $$status
+
+# Release 1.2: the spares stage on the 1.1 layout, its sign-off, the spare
+# report and the own checks on the spares layout, which leave out the spares
+# that the report lists. Its function is that of 1.1, whose own function
+# checks have run.
+.PHONY: signoff-spares signoff-spares-layout
+signoff-spares:
+	status=0; \
+	$(MAKE) --no-print-directory eco-spares-only || { echo "make signoff: eco-spares failed"; status=1; \
+	  [[ -f $(SP_RESULTS)/6_final.odb ]] || exit 1; }; \
+	$(MAKE) --no-print-directory signoff-spares-layout || status=1; \
+	exit $$status
+
+signoff-spares-layout:
+	status=0; \
+	signoff run signoff/rayl_spares.toml --out $(SP_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || \
+	  { echo "make signoff: signoff run of the spares layout failed"; status=1; }; \
+	$(MAKE) --no-print-directory spare-report || { echo "make signoff: spare-report failed"; status=1; }; \
+	for check in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check RESULTS=$(SP_RESULTS) REPORTS=$(SP_RESULTS) \
+	    SPEF=$(SP_RESULTS)/6_final.spef SIGNOFF_PARASITICS=$(abspath $(SP_SIGNOFF_OUT))/parasitics \
+	    SCAN_WORK=$(abspath build/scan/$(SP_VARIANT)) SPARES=$(abspath $(SP_RESULTS))/spares.txt || \
+	    { echo "make signoff: $$check failed on the spares layout"; status=1; }; \
 	done; \
 	exit $$status
 

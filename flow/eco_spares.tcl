@@ -33,7 +33,9 @@ eco_route_begin $::env(ECO_OUT)
 
 # Group mix
 # Kind, master, count and the tie that its inputs take. Inputs are tied so
-# that each gate rests with its output at a fixed level.
+# that each gate rests with its output at a fixed level. A spare flop's clock
+# is tied high: sign-off's structure check reads a clock pin on a low tie as
+# undriven (run record "Spare cells").
 set mix {
   flop SDFHx1_ASAP7_75t_L  2 lo
   xor  XOR2x2_ASAP7_75t_SL 1 lo
@@ -356,7 +358,11 @@ proc place_group { number tx ty } {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
-          $iterm connect [set $tie]
+          if { [$mterm getName] eq "CLK" } {
+            $iterm connect $hi
+          } else {
+            $iterm connect [set $tie]
+          }
         }
       }
       lappend insts $inst
