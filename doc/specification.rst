@@ -650,8 +650,7 @@ more. The second buffer and the third can also serve as hold delay.
 =========  =======================  =====  ==========
 kind       cell                     count  inputs on
 =========  =======================  =====  ==========
-flop       ``SDFHx1_ASAP7_75t_L``   2      tie low,
-                                            CLK high
+flop       ``SDFHx1_ASAP7_75t_L``   2      tie low
 xor        ``XOR2x2_ASAP7_75t_SL``  1      tie low
 ao         ``AO22x1_ASAP7_75t_L``   2      tie low
 aoi        ``AOI21x1_ASAP7_75t_L``  1      tie low
@@ -671,11 +670,9 @@ example ``spare_g05_nand0``), and the group's tie cells
 inputs. The ASAP7 tie cells carry no fan-out or capacitance limit, so one
 tie cell could serve the whole core, and the first spare taken into use
 would then reroute a net that spans it. Outputs are left open. A spare
-flip-flop has its scan enable, scan input and D on the group's low tie and
-its clock on the high tie, so it is on no clock net and in no chain, and the
-clock tree, its skew and its power stay as released. Sign-off's structure
-check reads a clock pin on a low tie as undriven and one on a high tie as
-driven (run record "Spare cells"), so the clock is tied high. Spares and tie nets carry ``dont_touch``.
+flip-flop has its clock, scan enable, scan input and D on the group's low
+tie, so it is on no clock net and in no chain, and the clock tree, its skew
+and its power stay as released. Spares and tie nets carry ``dont_touch``.
 
 The number of groups follows from two rules. The spares together are about
 1% of the placed logic cells (81,166 in 1.1, taps and fillers left out), and

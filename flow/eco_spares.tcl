@@ -33,9 +33,7 @@ eco_route_begin $::env(ECO_OUT)
 
 # Group mix
 # Kind, master, count and the tie that its inputs take. Inputs are tied so
-# that each gate rests with its output at a fixed level. A spare flop's clock
-# is tied high: sign-off's structure check reads a clock pin on a low tie as
-# undriven (run record "Spare cells").
+# that each gate rests with its output at a fixed level.
 set mix {
   flop SDFHx1_ASAP7_75t_L  2 lo
   xor  XOR2x2_ASAP7_75t_SL 1 lo
@@ -357,12 +355,9 @@ proc place_group { number tx ty } {
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] ${group}_$kind$i]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
-          if { [$mterm getName] eq "CLK" } {
-            $iterm connect $hi
-          } else {
-            $iterm connect [set $tie]
-          }
+        # The flops' CLK is a CLOCK pin, not a SIGNAL one
+        if { [$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT" } {
+          $iterm connect [set $tie]
         }
       }
       lappend insts $inst
