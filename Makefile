@@ -614,3 +614,20 @@ spares-example:
 	mkdir -p $(SP_DIR)/example
 	$(FLOW_ENV) SPARES_DB=$(abspath $(SPARES_EXAMPLE_DB)) SPARES_EXAMPLE_WORK=$(abspath $(SP_DIR))/example \
 	  $(OPENROAD) flow/spares_example.tcl 2>&1 | tee $(SP_DIR)/example/spares_example.log
+
+# Spare cells on a database: the list (spares.txt) and the report beside it.
+# tests/cases/spare_report_quarter.tcl and spare_report_open_input.tcl make
+# the two bad copies that it must fail on.
+SPARE_DB ?= $(SP_RESULTS)/6_final.odb
+SPARE_OUT ?= $(dir $(SPARE_DB))
+.PHONY: spare-report
+spare-report:
+	mkdir -p $(SPARE_OUT)
+	SPARE_DB=$(abspath $(SPARE_DB)) SPARE_OUT=$(abspath $(SPARE_OUT)) \
+	  openroad -no_init -threads 4 -exit scripts/spare_report.tcl 2>&1 | tee $(SPARE_OUT)/rayl_spares.rpt
+
+# The spare report, the scan shift and the clock report on bad copies of the
+# spares layout, each of which must fail
+.PHONY: spares-bad-inputs
+spares-bad-inputs:
+	THREADS=4 tests/spares_bad_inputs.sh $(SP_RESULTS) build/spares-bad

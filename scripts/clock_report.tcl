@@ -9,12 +9,38 @@
 #
 # Environment: RESULTS (results folder), STAGE (database name, default
 # 6_final), CORNER (slow or fast), SPEF (optional; without it, placement
-# parasitics). Prints one line per figure and "clock_report: PASS" or
+# parasitics), SPARES (optional; a spare list whose registers have no clock
+# on purpose). Prints one line per figure and "clock_report: PASS" or
 # "clock_report: FAIL" with each miss, and exits 1 on a miss.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/scripts/libs.tcl
 set corner $::env(CORNER)
+
+# Spare list: a "#" header, then "instance cell x y group" lines
+set spares {}
+if { [info exists ::env(SPARES)] && $::env(SPARES) ne "" } {
+  if { [catch { set handle [open $::env(SPARES)]; set text [read $handle]; close $handle } message] } {
+    puts "clock_report: cannot read spare list: $message"
+    puts "clock_report: FAIL"
+    exit 1
+  }
+  set number 0
+  foreach line [split $text "\n"] {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if { [llength $words] == 0 || [string match #* [lindex $words 0]] } {
+      continue
+    }
+    if { [llength $words] != 5 || ![regexp {^-?\d+(\.\d+)? -?\d+(\.\d+)? \d+$} [lrange $words 2 end]] } {
+      puts "clock_report: $::env(SPARES) line $number is not \"instance cell x y group\": $line"
+      puts "clock_report: FAIL"
+      exit 1
+    }
+    dict set spares [lindex $words 0] 1
+  }
+}
+
 set stage [expr { [info exists ::env(STAGE)] ? $::env(STAGE) : "6_final" }]
 rayl_read_libs [list $corner]
 read_db $::env(RESULTS)/$stage.odb
@@ -74,6 +100,7 @@ proc rayl_arrival { name } {
 set groups {}
 set macro_pins {}
 set untraced 0
+set spare_registers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set mname [$master getName]
@@ -87,6 +114,10 @@ foreach inst [$block getInsts] {
     continue
   }
   if { ![string match SDF* $mname] && ![string match DFF* $mname] } {
+    continue
+  }
+  if { [dict exists $spares [$inst getName]] } {
+    incr spare_registers
     continue
   }
   set iterm [$inst findITerm CLK]
@@ -105,6 +136,17 @@ proc rayl_stats { times } {
   set n [llength $times]
   set mean [expr { [tcl::mathop::+ {*}$times] / $n }]
   return [list $n [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+if { [info exists ::env(SPARES)] && $::env(SPARES) ne "" } {
+  set absent 0
+  foreach name [dict keys $spares] {
+    if { [$block findInst $name] == "NULL" } {
+      incr absent
+    }
+  }
+  puts [format "%s spares %d listed: %d registers left out, %d not registers, %d not in the design" \
+    $corner [dict size $spares] $spare_registers [expr { [dict size $spares] - $spare_registers - $absent }] $absent]
 }
 
 set misses {}

@@ -39,10 +39,14 @@ esac
 
 "$here/cell_models.sh" "$work/rayl.v" "$work"
 
-# Chains by structure
+# Chains by structure, without the flops of a spare list (SPARES)
 trace=0
-python3 "$here/scan_trace.py" "$work/rayl.v" --plusargs "$work/chains.args" \
+python3 "$here/scan_trace.py" "$work/rayl.v" --plusargs "$work/chains.args" ${SPARES:+--spares "$SPARES"} \
   --models "$work/cells.v" "$work/clock_gates.v" "$root"/tb/macros/*.sv | tee "$work/trace.log" || trace=$?
+if [[ ! -f $work/chains.args ]]; then
+  echo "SCAN SHIFT FAIL"
+  exit 1
+fi
 
 # Simulation
 # The C++ is compiled without optimization: the run is short and the build

@@ -16,6 +16,7 @@ TOKEN = re.compile(r"""
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
+SPARE_LINE = re.compile(r"^-?\d+(\.\d+)? -?\d+(\.\d+)? \d+$")
 
 
 def tokenize(text):
@@ -248,13 +249,34 @@ def source_of(netlist, net):
     return None, parity
 
 
+def read_spares(path):
+    """Instance names of a spare list: a '#' header, then 'instance cell x y group' lines."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"scan_trace: cannot read spare list {path}: {error.strerror}")
+    spares = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 5 or not SPARE_LINE.match(" ".join(words[2:])):
+            raise SystemExit(f"scan_trace: {path} line {number} is not 'instance cell x y group': {line!r}")
+        spares.add(words[0])
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--spares", help="spare list whose flops are on no chain on purpose")
     arguments = parser.parse_args()
+
+    spares = read_spares(arguments.spares) if arguments.spares else set()
 
     directions = read_directions(arguments.models)
     with open(arguments.netlist) as handle:
@@ -264,6 +286,12 @@ def main():
     errors = [f"no cell model for {master}" for master in missing]
 
     flops = [instance for instance, master in netlist.instances.items() if SCAN_FLOP.match(master)]
+    if arguments.spares:
+        absent = [name for name in spares if name not in netlist.instances]
+        logic = [name for name in spares if name in netlist.instances and not SCAN_FLOP.match(netlist.instances[name])]
+        flops = [flop for flop in flops if flop not in spares]
+        print(f"spares {len(spares)} listed: {len(spares) - len(absent) - len(logic)} scan flops left out, "
+              f"{len(logic)} not scan flops, {len(absent)} not in the design")
     owner = {}
     plusargs = []
     total = 0
@@ -319,7 +347,7 @@ def main():
 
     # Test enables of scan flops and clock gates come straight from scan_en
     enables = [(instance, "SE") for instance, master in netlist.instances.items()
-               if SCAN_FLOP.match(master) or master.startswith("ICG")]
+               if (SCAN_FLOP.match(master) or master.startswith("ICG")) and instance not in spares]
     wrong = []
     for instance, pin in enables:
         net = netlist.pins.get((instance, pin))
