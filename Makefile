@@ -570,12 +570,13 @@ SP_VARIANT := eco_spares
 SP_DIR := build/eco/spares
 SP_PASSES := 4
 SP_REPAIRS := 6
+SP_BANDS := 4
 SP_ROUTE := $(WORK)/results/asap7/rayl/$(SP_VARIANT)_route
 SP_RESULTS := $(WORK)/results/asap7/rayl/$(SP_VARIANT)
 SP_LOGS := $(WORK)/logs/asap7/rayl/$(SP_VARIANT)
 SP_SIGNOFF_OUT ?= build/signoff/rayl_spares
-SP_ROUTE_INPUTS = $(SP_IN) flow/eco_spares.tcl flow/eco_route.tcl flow/eco_route_check.tcl \
-  flow/eco_route_repair.tcl flow/scripts/eco_spares_route.sh
+SP_ROUTE_INPUTS = $(SP_IN) flow/eco_spares.tcl flow/eco_spares_place.tcl flow/eco_route.tcl \
+  flow/eco_route_check.tcl flow/eco_route_repair.tcl flow/scripts/eco_spares_route.sh
 .PHONY: eco-spares eco-spares-only eco-spares-baseline
 
 eco-spares: eco-no-return
@@ -588,14 +589,14 @@ eco-spares-baseline:
 
 eco-spares-only: eco-spares-baseline
 	mkdir -p $(STAMPS)
-	key=$$(flow/scripts/content_key.sh "$(THREADS)" $(SP_ROUTE_INPUTS)); \
+	key=$$(flow/scripts/content_key.sh "$(THREADS) $(SP_BANDS)" $(SP_ROUTE_INPUTS)); \
 	if [[ -f $(SP_ROUTE)/6_final.odb && "$$(cat $(STAMPS)/eco_spares.key 2>/dev/null)" == "$$key" ]]; then \
 	  echo "eco-spares: inputs unchanged, keeping $(SP_ROUTE)/6_final.odb"; \
 	else \
 	  rm -f $(STAMPS)/eco_spares.key $(SP_RESULTS)/6_final.odb; \
 	  status=0; \
 	  $(FLOW_ENV) OPENROAD="$(OPENROAD)" flow/scripts/eco_spares_route.sh $(abspath $(SP_IN)) \
-	    $(SP_ROUTE) $(SP_LOGS) $(SP_PASSES) $(SP_REPAIRS) || status=$$?; \
+	    $(SP_ROUTE) $(SP_LOGS) $(SP_PASSES) $(SP_REPAIRS) $(SP_BANDS) || status=$$?; \
 	  [[ -f $(SP_ROUTE)/6_final.odb ]] || exit 1; \
 	  (( status != 0 )) || echo "$$key" > $(STAMPS)/eco_spares.key; \
 	fi
@@ -631,3 +632,11 @@ spare-report:
 .PHONY: spares-bad-inputs
 spares-bad-inputs:
 	THREADS=4 tests/spares_bad_inputs.sh $(SP_RESULTS) build/spares-bad
+
+# Layout picture of the spares layout, spare and tie cells highlighted
+.PHONY: image-spares
+image-spares:
+	mkdir -p $(SP_DIR)
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen SPARES_DB=$(abspath $(SPARE_DB)) \
+	  SPARES_IMAGE=$(CURDIR)/runs/spares.png SPARES_VIEW=$(abspath $(SP_DIR))/save_image_view.tcl \
+	  $(OPENROAD) flow/scripts/save_image_spares.tcl

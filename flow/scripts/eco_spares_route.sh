@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Placement and routing passes of the spares stage, then the router's checker
 # and repairs, as the no-return stage runs them
-#   flow/scripts/eco_spares_route.sh IN.odb ROUTE_DIR LOG_DIR PASSES REPAIRS
+#   flow/scripts/eco_spares_route.sh IN.odb ROUTE_DIR LOG_DIR PASSES REPAIRS BANDS
 # Needs RESULTS, REPORTS, FLOW_SDC, PLATFORM_DIR and OPENROAD in the
 # environment. Exit 0: no checker marker left; 1: an error or markers left.
 set -euo pipefail
@@ -12,37 +12,60 @@ route=$2
 logs=$3
 passes=$4
 repairs=$5
+batches=$6
 read -r -a openroad <<< "$OPENROAD"
 
 mkdir -p "$route" "$logs"
-rm -rf "$route"/repair_* "$route/eco_route_open.txt" "$route/eco_route_router_markers.txt" "$route/6_final.odb"
+rm -rf "$route"/repair_* "$route"/batch_* "$route/eco_route_open.txt" "$route/eco_route_router_markers.txt" "$route/6_final.odb"
 
-# Passes
-# The first pass runs the router a few iterations to find the held nets in
-# the way, and each later one releases them and routes in full. A pass that
-# ends with markers on no held net goes on to the checker, which decides.
-release=$route/eco_route_release.txt
-: > "$release"
+# Sessions and passes
+# The groups are routed in bands, one session a band (flow/eco_spares.tcl
+# says why), each from the database of the band before. In each band the
+# first pass runs the router a few iterations to find the held nets in the
+# way, and each later one releases them and routes in full. A band that ends
+# with markers on no held net goes on, and the checker decides.
+: > "$route/eco_route_nets.all"
+: > "$route/eco_route_drc.rpt"
+database=$input
 status=0
-for pass in $(seq "$passes"); do
-  iterations=$(( pass == 1 ? 3 : 20 ))
-  status=0
-  ECO_IN=$input ECO_OUT=$route ECO_ROUTE_RELEASE=$release ECO_ROUTE_ITERATIONS=$iterations \
-    "${openroad[@]}" "$root/flow/eco_spares.tcl" > "$logs/7_2_place_route_$pass.log" 2>&1 || status=$?
-  grep "^eco: \|^eco_route: " "$logs/7_2_place_route_$pass.log" || true
-  if (( status == 0 || status == 3 )); then
-    break
+for batch in $(seq "$batches"); do
+  dir=$route/batch_$batch
+  mkdir -p "$dir"
+  release=$dir/eco_route_release.txt
+  : > "$release"
+  for pass in $(seq "$passes"); do
+    iterations=$(( pass == 1 ? 3 : 20 ))
+    band=0
+    ECO_IN=$database ECO_OUT=$dir ECO_ROUTE_RELEASE=$release ECO_ROUTE_ITERATIONS=$iterations \
+      ECO_SPARES_UNDER=$route/eco_spares_under.txt ECO_SPARES_BATCH=$batch ECO_SPARES_BATCHES=$batches \
+      "${openroad[@]}" "$root/flow/eco_spares.tcl" > "$logs/7_2_place_route_${batch}_$pass.log" 2>&1 || band=$?
+    grep "^eco: \|^eco_route: " "$logs/7_2_place_route_${batch}_$pass.log" || true
+    if (( band == 0 || band == 3 )); then
+      break
+    fi
+    if (( band != 2 || pass == passes )); then
+      tail -20 "$logs/7_2_place_route_${batch}_$pass.log"
+      echo "eco-spares: band $batch pass $pass ended with status $band"
+      exit 1
+    fi
+    cat "$dir/eco_route_blocking.txt" >> "$release"
+    echo >> "$release"
+    sort -u "$release" | sed '/^$/d' > "$release.new"
+    mv "$release.new" "$release"
+  done
+  if (( band != 0 )); then
+    status=$band
+    cat "$dir/eco_route_drc.rpt" >> "$route/eco_route_drc.rpt"
   fi
-  if (( status != 2 || pass == passes )); then
-    tail -20 "$logs/7_2_place_route_$pass.log"
-    echo "eco-spares: pass $pass ended with status $status"
-    exit 1
+  cat "$dir/eco_route_nets.txt" >> "$route/eco_route_nets.all"
+  echo >> "$route/eco_route_nets.all"
+  if (( batch == 1 )); then
+    cp "$dir/eco_route_new_insts.txt" "$dir/eco_spares_clock_markers.txt" "$route/"
   fi
-  cat "$route/eco_route_blocking.txt" >> "$release"
-  echo >> "$release"
-  sort -u "$release" | sed '/^$/d' > "$release.new"
-  mv "$release.new" "$release"
+  database=$dir/6_1_fill.odb
 done
+cp "$database" "$route/6_1_fill.odb"
+sort -u "$route/eco_route_nets.all" | sed '/^$/d' > "$route/eco_route_nets.txt"
 router_report=$route/eco_route_drc.rpt
 
 # Checker and repairs
