@@ -67,8 +67,11 @@ if { $fresh } {
 set under_by_group [dict create]
 set in [open $::env(ECO_SPARES_UNDER)]
 foreach line [split [string trim [read $in]] "\n"] {
-  if { $line ne "" } {
-    dict lappend under_by_group [lindex $line 0] [lindex $line 1]
+  # Names keep their escaped brackets, so the line is not read as a list
+  if { [regexp {^(\S+) (\S+)$} $line -> group name] } {
+    dict lappend under_by_group $group $name
+  } elseif { $line ne "" } {
+    fail "unparsed line in $::env(ECO_SPARES_UNDER): $line"
   }
 }
 close $in

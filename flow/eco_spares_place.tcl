@@ -211,8 +211,8 @@ proc free_runs { row wx1 wx2 } {
 
 # Place one cell near a target: the nearest free spot that no routed M1
 # shape crosses, and no M2 shape for a cell with M2 shapes. Where no such spot
-# lies in the window, the nearest free spot with no M1 shape, and the nets of
-# the M2 shapes over it are routed again.
+# lies in the window, the nearest free spot with no M1 shape and no clock
+# net's M2 shape, and the nets of the M2 shapes over it are routed again.
 set window [expr { 10 * $unit }]
 set row_window [expr { 4 * $unit }]
 set rerouted_under [dict create]
@@ -251,7 +251,8 @@ proc place_near { inst tx ty } {
     if { $m2 eq "" } {
       return [put $inst $x $row {}]
     }
-    if { $fallback eq "" } {
+    # Clock nets are never routed again for a spare
+    if { $fallback eq "" && ![clock_among $m2] } {
       set fallback [list $x $row $m2]
     }
   }
@@ -260,6 +261,14 @@ proc place_near { inst tx ty } {
   }
   lassign $fallback x row m2
   return [put $inst $x $row $m2]
+}
+proc clock_among { names } {
+  foreach name $names {
+    if { [[[ord::get_db_block] findNet $name] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
 }
 proc put { inst x row m2 } {
   lassign $row - - y - - - orient
