@@ -763,14 +763,14 @@ read-back          ``spare_g40_nand0``,   (3.0, 25.2)     27.8 um               
 copy flop          ``spare_g14_flop1``    (21.0, 66.8)    28.5 um                   +12.9 ps
 copy input         ``spare_g05_inv1``,    (28.8, 27.9)    35.7 um
                    ``spare_g09_buf2``     (12.2, 47.1)
-copy output        ``spare_g14_buf1``,    (29.9, 65.5)    34.3 um
-                   ``spare_g15_buf2``     (63.7, 64.9)
-flag gate          ``spare_g36_ao1``      (71.4, 76.5)    19.3 um                   +37.4 ps
+copy output        ``spare_g14_buf1``,    (29.9, 65.5)    36.2 um
+                   ``spare_g15_buf2``     (65.0, 66.6)
+flag gate          ``spare_g36_ao1``      (71.4, 76.5)    16.3 um                   +37.2 ps
                                                                                     (stage 4)
 =================  =====================  ==============  ========================  ===========
 
 The change takes 14 spares (2 flops, 9 gates and 3 repeaters) and 14 new
-nets, the longest 35.7 um. Every new flop's D and every D that the change
+nets, the longest 36.2 um. Every new flop's D and every D that the change
 feeds has at least 12.9 ps of hold without a spare buffer, so none is
 added. (In 1.1, ``no_return_stage5``, fed from a flop on another gated
 clock, was estimated at -11.5 ps without wire RC and needed two buffers.)
