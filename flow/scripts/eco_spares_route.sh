@@ -22,8 +22,11 @@ rm -rf "$route"/repair_* "$route"/batch_* "$route/eco_route_open.txt" "$route/ec
 # The groups are routed in bands, one session a band (flow/eco_spares.tcl
 # says why), each from the database of the band before. In each band the
 # first pass runs the router a few iterations to find the held nets in the
-# way, and each later one releases them and routes in full. A band that ends
-# with markers on no held net goes on, and the checker decides.
+# way, and each later one releases them and routes again. A band that ends
+# with markers on no held net goes on, and the checker decides. Passes stop
+# after 5 iterations, ahead of the router's stubborn-tile iterations, which
+# took a band from 25 to 43 GB without removing a marker (run record "Spare
+# cells").
 : > "$route/eco_route_nets.all"
 : > "$route/eco_route_drc.rpt"
 database=$input
@@ -34,7 +37,7 @@ for batch in $(seq "$batches"); do
   release=$dir/eco_route_release.txt
   : > "$release"
   for pass in $(seq "$passes"); do
-    iterations=$(( pass == 1 ? 3 : 20 ))
+    iterations=$(( pass == 1 ? 3 : 5 ))
     band=0
     ECO_IN=$database ECO_OUT=$dir ECO_ROUTE_RELEASE=$release ECO_ROUTE_ITERATIONS=$iterations \
       ECO_SPARES_UNDER=$route/eco_spares_under.txt ECO_SPARES_BATCH=$batch ECO_SPARES_BATCHES=$batches \
