@@ -202,3 +202,61 @@ The last column names the test or run that covers the case.
        every chain of the ECO layout.
      - ``make scan-shift`` on the ECO layout in ``make signoff``, and the
        equivalence and clock checks of ``signoff/rayl_no_return.toml``
+   * - S1
+     - A spare placed under a held 1.1 wire on M1, or on M2 for a cell with
+       M2 shapes, is not checked against it by the router, as the new scan
+       flops of an early 1.1 layout showed with 20 lvs shorts.
+     - high
+     - Spares go on sites that no routed M1 shape crosses, and flops on
+       sites that no routed M2 shape crosses. Where a flop finds none within
+       its window, the 1.1 nets over it are routed again, and never a clock
+       net.
+     - ``make eco-spares``: the router's checker over every spare and
+       rerouted wire (run record "Spare cells"), and sign-off's routing and
+       lvs checks on the spares layout
+   * - S2
+     - The scan shift fails on a scan flop in no chain and the clock report
+       on a register whose clock traces to no port, so both fail on every
+       spare flop, and a blanket exception would also hide a real stray flop.
+     - medium
+     - Both leave out exactly the instances that ``make spare-report``
+       lists, print how many, and still fail on any other such flop.
+     - ``make scan-shift`` and ``make clock-report`` with the spare list on
+       the spares layout, and ``make spares-bad-inputs``: a list without one
+       spare flop and a copy with one tied flop outside the spare names each
+       fail both checks
+   * - S3
+     - Sign-off's frozen check would count every spare as a change of the
+       1.1 logic and clock tree.
+     - medium
+     - ``[frozen]`` keeps ports, pins, pin order, outline, placement, the
+       clock tree and logic with ``except = ["spare_*"]`` and its reason, and
+       goals hold cells moved and removed at 0.
+     - ``signoff run signoff/rayl_spares.toml`` (frozen, goals) on the spares
+       layout
+   * - S4
+     - One tie cell could serve every spare of the core, since the ASAP7 tie
+       cells have no fan-out or capacitance limit, and the first spare taken
+       into use would then reroute a net that spans the core.
+     - medium
+     - Each group has its own TIEHI and TIELO cell, and they tie only that
+       group's inputs.
+     - ``make spare-report`` (untied and tie items) and its bad input with one
+       spare input left open
+   * - S5
+     - A metal-only change can add no cell and swap no Vt, so a new flop with
+       a short D path could miss hold with nothing to mend it (1.1's
+       ``no_return_stage5`` was estimated at -11.5 ps).
+     - medium
+     - Every group holds three buffers that can serve as hold delay, and the
+       specification works the planned 1.3 change through on the layout.
+     - ``make spares-example`` (specification, "Worked example"): every D
+       that the change feeds has at least +12.9 ps at FF from spares alone
+   * - S6
+     - Groups too sparse for a fix near some logic would force long ECO wires
+       that break timing.
+     - medium
+     - Every logic cell lies within 20 um of a group, from a staggered grid
+       with groups added where cells are left out of reach.
+     - ``make spare-report`` (reach item, worst 19.33 um) and its bad input
+       without the south-west quarter's groups

@@ -298,3 +298,30 @@ within 0.2 ps (core_clk mean 385.7 ps at SS against 385.5). The layout has
 81,166 standard cells (220 added: 172 logic, 31 flops, 8 input buffers, 7
 output buffers, 2 hold buffers), 5.7% SLVT, and 57.8% utilization of the
 core with macros (50.2% outside them).
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 layout with spare cells added (specification, "Spare
+cells"), so that a later fix of a few registers and gates can be made in the
+metal layers alone. Function, pins, port budgets, the clock tree and every
+1.1 cell are unchanged, so the views replace the 1.1 views one for one and
+the SoC needs no other change.
+
+There are 48 groups of 18 cells over the whole core, 864 cells in all: per
+group two ``SDFHx1`` scan flops, an ``XOR2x2``, two ``AO22x1``, an
+``AOI21x1``, an ``OAI21x1``, two ``NAND2x1``, two ``NOR2x1``, three
+``BUFx2``, two ``INVx2`` and its own ``TIEHIx1`` and ``TIELOx1``. Every
+logic cell lies within 20 um of a group. They are found by name: every spare
+and tie cell is ``spare_g<NN>_<kind><i>`` (``spare_g05_nand0``), and the
+group's tie nets are ``spare_g<NN>_hi`` and ``spare_g<NN>_lo``. ``make
+spare-report`` writes ``spares.txt`` beside the layout, one line for each
+spare with its cell, its lower-left corner in um and its group, and checks
+that every input is tied within its group, that no output has a load and
+that no spare flop is on a clock net. The spares carry ``dont_touch`` in the
+database.
+
+Spare flops are on no clock net and in no scan chain, so the chains, their
+lengths and the scan test are those of 1.1. A metal-only change that takes a
+spare into use reconnects it as the specification's "Taking spares into use"
+says, and the next release's notes give the new chain lengths.
