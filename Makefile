@@ -568,7 +568,7 @@ release-no-return:
 SP_IN ?= $(NR_RESULTS)/6_final.odb
 SP_VARIANT := eco_spares
 SP_DIR := build/eco/spares
-SP_PASSES := 6
+SP_PASSES := 4
 SP_REPAIRS := 6
 SP_BANDS := 4
 SP_ROUTE := $(WORK)/results/asap7/rayl/$(SP_VARIANT)_route

@@ -215,16 +215,20 @@ proc free_runs { row wx1 wx2 } {
 # net's M2 shape, and the nets of the M2 shapes over it are routed again.
 set window [expr { 10 * $unit }]
 set row_window [expr { 4 * $unit }]
+set anchor_window [expr { 12 * $unit }]
+set anchor_row_window [expr { 8 * $unit }]
 set rerouted_under [dict create]
 set under_by_group [dict create]
 set under_m2 0
-proc place_near { inst tx ty } {
+proc place_near { inst tx ty { window "" } { row_window "" } } {
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
   set needs_m2 [dict get $::m2_masters [$master getName]]
-  set window $::window
-  set row_window $::row_window
+  if { $window eq "" } {
+    set window $::window
+    set row_window $::row_window
+  }
   set candidates {}
   foreach row $::rows {
     lassign $row - rx1 ry1 rx2 ry2 step
@@ -316,8 +320,20 @@ proc place_group { number tx ty } {
   set order [lsort -integer -decreasing -command {apply {{a b} {
     expr { [[$a getMaster] getWidth] - [[$b getMaster] getWidth] }
   }}} $insts]
+  # The flops anchor the group: they look for a site free of M2 wires in a
+  # wider window, and the other cells gather round the first one.
   foreach inst $order {
-    if { ![place_near $inst $tx $ty] } {
+    if { [dict get $::m2_masters [[$inst getMaster] getName]] } {
+      set placed [place_near $inst $tx $ty $::anchor_window $::anchor_row_window]
+      if { $placed && [string match *_flop0 [$inst getName]] } {
+        set box [$inst getBBox]
+        set tx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set ty [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    } else {
+      set placed [place_near $inst $tx $ty]
+    }
+    if { !$placed } {
       note "group $group at ([expr { $tx / 1000.0 }], [expr { $ty / 1000.0 }]): no place for [$inst getName]"
       foreach other $insts {
         odb::dbInst_destroy $other

@@ -20,13 +20,13 @@ rm -rf "$route"/repair_* "$route"/batch_* "$route/eco_route_open.txt" "$route/ec
 
 # Sessions and passes
 # The groups are routed in bands, one session a band (flow/eco_spares.tcl
-# says why), each from the database of the band before. In each band the
-# first pass runs the router a few iterations to find the held nets in the
-# way, and each later one releases them and routes again. A band that ends
-# with markers on no held net goes on, and the checker decides. Passes stop
+# says why), each from the database of the band before. In each band a pass
+# that ends with markers on held nets is followed by one that releases them.
+# A band that ends with markers on no held net, or still has some after the
+# last pass, goes on, and the checker and its repairs decide. Passes stop
 # after 5 iterations, ahead of the router's stubborn-tile iterations, which
-# took a band from 25 to 43 GB without removing a marker (run record "Spare
-# cells").
+# took a band from 25 to 43 GB and removed 4 of 22 markers (run record
+# "Spare cells").
 : > "$route/eco_route_nets.all"
 : > "$route/eco_route_drc.rpt"
 database=$input
@@ -37,16 +37,18 @@ for batch in $(seq "$batches"); do
   release=$dir/eco_route_release.txt
   : > "$release"
   for pass in $(seq "$passes"); do
-    iterations=$(( pass == 1 ? 3 : 5 ))
     band=0
-    ECO_IN=$database ECO_OUT=$dir ECO_ROUTE_RELEASE=$release ECO_ROUTE_ITERATIONS=$iterations \
+    ECO_IN=$database ECO_OUT=$dir ECO_ROUTE_RELEASE=$release ECO_ROUTE_ITERATIONS=5 \
       ECO_SPARES_UNDER=$route/eco_spares_under.txt ECO_SPARES_BATCH=$batch ECO_SPARES_BATCHES=$batches \
       "${openroad[@]}" "$root/flow/eco_spares.tcl" > "$logs/7_2_place_route_${batch}_$pass.log" 2>&1 || band=$?
     grep "^eco: \|^eco_route: " "$logs/7_2_place_route_${batch}_$pass.log" || true
     if (( band == 0 || band == 3 )); then
       break
     fi
-    if (( band != 2 || pass == passes )); then
+    if (( band == 2 && pass == passes )); then
+      break
+    fi
+    if (( band != 2 )); then
       tail -20 "$logs/7_2_place_route_${batch}_$pass.log"
       echo "eco-spares: band $batch pass $pass ended with status $band"
       exit 1
