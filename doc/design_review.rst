@@ -251,12 +251,12 @@ The last column names the test or run that covers the case.
      - Every group holds three buffers that can serve as hold delay, and the
        specification works the planned 1.3 change through on the layout.
      - ``make spares-example`` (specification, "Worked example"): every D
-       that the change feeds has at least +12.9 ps at FF from spares alone
+       that the change feeds has at least +15.7 ps at FF from spares alone
    * - S6
      - Groups too sparse for a fix near some logic would force long ECO wires
        that break timing.
      - medium
      - Every logic cell lies within 20 um of a group, from a staggered grid
        with groups added where cells are left out of reach.
-     - ``make spare-report`` (reach item, worst 19.33 um) and its bad input
+     - ``make spare-report`` (reach item, worst 19.52 um) and its bad input
        without the south-west quarter's groups

@@ -308,7 +308,7 @@ metal layers alone. Function, pins, port budgets, the clock tree and every
 1.1 cell are unchanged, so the views replace the 1.1 views one for one and
 the SoC needs no other change.
 
-There are 48 groups of 18 cells over the whole core, 864 cells in all: per
+There are 54 groups of 18 cells over the whole core, 972 cells in all: per
 group two ``SDFHx1`` scan flops, an ``XOR2x2``, two ``AO22x1``, an
 ``AOI21x1``, an ``OAI21x1``, two ``NAND2x1``, two ``NOR2x1``, three
 ``BUFx2``, two ``INVx2`` and its own ``TIEHIx1`` and ``TIELOx1``. Every

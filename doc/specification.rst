@@ -685,9 +685,9 @@ with no logic cell within 20 um gets no group, and one whose flop finds no
 free site (inside a macro column) is dropped. Where logic cells are still
 out of reach (along macros and the core's edge), a group is added at the
 left-out cell that has the most left-out cells within reach, until none is
-left. On the 1.1 layout this gives 34 groups on the grid and 14 added, 48
-groups of 18 cells, 864 cells in all (1.06% of the logic cells), with every
-logic cell within 19.5 um of a group.
+left. On the 1.1 layout this gives 36 groups on the grid and 18 added, 54
+groups of 18 cells, 972 cells in all (1.20% of the logic cells), with every
+logic cell within 19.52 um of a group.
 
 No group sits within 2 um of a macro (past the row cut of the Floorplan
 section) or within 1 um of the soft blockages in front of every macro pin
@@ -699,16 +699,22 @@ Placement under the 1.1 wires
 
 The router checks new wires against held ones, but not a held wire against
 a new cell's own metal. In 1.1, new scan flops under held M2 wires gave lvs
-shorts for that reason. So each spare goes on the nearest free sites, within
-10 um along the rows and 4 um across them from its group's point, that no
-routed M1 shape crosses, and a cell with M2 shapes (of the mix, only
-``SDFHx1``) only where no routed M2 shape crosses it, widened by 18 nm
-along the track. Where a flop finds no such site, it takes the nearest free
-site that no M1 shape and no clock net's M2 shape crosses, and the 1.1 nets
-whose M2 shapes cross it are routed again. Clock nets are never routed again
-for a spare, so the tree's wiring stays as released. In the placement trial
-32 of the 96 flops were placed so, under 129 nets (143 before clock nets
-were kept out).
+shorts for that reason. So a spare goes only on free sites that no routed M1
+shape crosses, and a cell with M2 shapes (of the mix, only ``SDFHx1``) only
+where no routed M2 shape crosses it either, widened by 18 nm along the
+track. M2 is crowded, so the flops anchor their group. The first flop takes
+the nearest such site within 12 um along the rows and 8 um across them from
+the group's point, the second flop the nearest within the same window round
+the first, and the other cells the nearest within 10 um along the rows and 4
+um across round the first flop. Where a flop finds no site free of M2, it
+takes the nearest free site that no M1 shape and no clock net's M2 shape
+crosses, and the 1.1 nets whose M2 shapes cross it are routed again. Clock
+nets are never routed again for a spare, so the tree's wiring stays as
+released. In the placement trial 16 of the 108 flops were placed so, under
+67 nets. Without the anchor, with one 10 by 4 um window for every cell, 32
+of 96 flops lay under 129 nets (143 before clock nets were kept out), and
+their routing did not converge in one band in three passes (run record
+"Spare cells").
 
 The tie nets are routed new with every other net held, as the no-return ECO
 routed its nets, and the stage starts with the routing baseline on an
@@ -754,34 +760,36 @@ stays 0.
 =================  =====================  ==============  ========================  ===========
 part               spares                 place (um)      farthest cell connected   hold at FF
 =================  =====================  ==============  ========================  ===========
-register bit       ``spare_g05_flop0``    (28.0, 28.8)    27.8 um                   +19.3 ps
-next state         ``spare_g05_nand0``,   (28.2, 29.6)    36.5 um
-                   ``ao0``, ``oai0``,
+register bit       ``spare_g05_flop0``    (30.3, 22.8)    34.6 um                   +15.7 ps
+next state         ``spare_g05_nand0``,   (30.6, 23.6)    32.5 um
+                   ``ao1``, ``oai0``,
                    ``inv0``
-read-back          ``spare_g40_nand0``,   (3.0, 25.2)     27.8 um                   +25.6 ps
-                   ``nor0``, ``ao1``                                                (``axi_rdata[4]``)
-copy flop          ``spare_g14_flop1``    (21.0, 66.8)    28.5 um                   +12.9 ps
-copy input         ``spare_g05_inv1``,    (28.8, 27.9)    35.7 um
-                   ``spare_g09_buf2``     (12.2, 47.1)
-copy output        ``spare_g14_buf1``,    (29.9, 65.5)    36.2 um
-                   ``spare_g15_buf2``     (65.0, 66.6)
-flag gate          ``spare_g36_ao1``      (71.4, 76.5)    16.3 um                   +37.2 ps
+read-back          ``spare_g49_nand1``,   (5.2, 33.9)     34.6 um                   +25.6 ps
+                   ``nor0``, ``ao0``                                                (``axi_rdata[4]``)
+copy flop          ``spare_g14_flop1``    (21.0, 66.8)    38.9 um                   +17.5 ps
+copy input         ``spare_g05_inv1``,    (31.2, 23.4)    38.9 um
+                   ``spare_g45_buf1``     (35.1, 42.0)
+copy output        ``spare_g19_buf2``     (46.0, 79.2)    37.4 um
+flag gate          ``spare_g37_ao0``      (71.3, 70.9)    33.6 um                   +41.5 ps
                                                                                     (stage 4)
 =================  =====================  ==============  ========================  ===========
 
-The change takes 14 spares (2 flops, 9 gates and 3 repeaters) and 14 new
-nets, the longest 36.2 um. Every new flop's D and every D that the change
-feeds has at least 12.9 ps of hold without a spare buffer, so none is
+The change takes 13 spares (2 flops, 9 gates and 2 repeaters) and 13 new
+nets, the longest 38.9 um. Every new flop's D and every D that the change
+feeds has at least 15.7 ps of hold without a spare buffer, so none is
 added. (In 1.1, ``no_return_stage5``, fed from a flop on another gated
 clock, was estimated at -11.5 ps without wire RC and needed two buffers.)
-Three buffers of a group bring such a D up by about 10 ps each. The figures
-are from the placement trial, run record "Spare cells".
+In a first trial of the example, one spare buffer raised such a D by about
+9 ps, and a group holds three. The figures are from the placement trial of
+the anchored groups, run record "Spare cells".
 
 Estimates
 ~~~~~~~~~
 
-These estimates were made from the placement trial, before the first routed
-run of the stage.
+These estimates were made from the first placement trial (48 groups), before
+the first routed run of the stage. The anchored groups came later (54
+groups, 972 cells, 67 nets over spare flops), and the goals were left at
+twice these first estimates.
 
 =================  ========  ===================================================
 figure             estimate  made up of
