@@ -23,10 +23,11 @@ rm -rf "$route"/repair_* "$route"/batch_* "$route/eco_route_open.txt" "$route/ec
 # says why), each from the database of the band before. In each band a pass
 # that ends with markers on held nets is followed by one that releases them.
 # A band that ends with markers on no held net, or still has some after the
-# last pass, goes on, and the checker and its repairs decide. Passes stop
-# after 5 iterations, ahead of the router's stubborn-tile iterations, which
-# took a band from 25 to 43 GB and removed 4 of 22 markers (run record
-# "Spare cells").
+# last pass, goes on, and the checker and its repairs decide. Passes and
+# repairs stop after the router's iteration 4, ahead of its stubborn-tile
+# iterations, which took a band from 25 to 43 GB and removed 4 of 22
+# markers, and in another band past the machine's 47 GB (run record "Spare
+# cells").
 : > "$route/eco_route_nets.all"
 : > "$route/eco_route_drc.rpt"
 database=$input
@@ -38,7 +39,7 @@ for batch in $(seq "$batches"); do
   : > "$release"
   for pass in $(seq "$passes"); do
     band=0
-    ECO_IN=$database ECO_OUT=$dir ECO_ROUTE_RELEASE=$release ECO_ROUTE_ITERATIONS=5 \
+    ECO_IN=$database ECO_OUT=$dir ECO_ROUTE_RELEASE=$release ECO_ROUTE_ITERATIONS=4 \
       ECO_SPARES_UNDER=$route/eco_spares_under.txt ECO_SPARES_BATCH=$batch ECO_SPARES_BATCHES=$batches \
       "${openroad[@]}" "$root/flow/eco_spares.tcl" > "$logs/7_2_place_route_${batch}_$pass.log" 2>&1 || band=$?
     grep "^eco: \|^eco_route: " "$logs/7_2_place_route_${batch}_$pass.log" || true
@@ -106,7 +107,7 @@ for repair in $(seq 0 "$repairs"); do
     fi; } | sort -u | sed '/^$/d' > "$dir/nets.txt"
   status=0
   ECO_REPAIR_IN=$route/6_1_fill.odb ECO_REPAIR_OUT=$dir/6_1_fill.odb ECO_REPAIR_DIR=$dir \
-    ECO_REPAIR_NETS=$dir/nets.txt \
+    ECO_REPAIR_NETS=$dir/nets.txt ECO_ROUTE_ITERATIONS=4 \
     "${openroad[@]}" "$root/flow/eco_route_repair.tcl" > "$logs/7_4_repair_$((repair + 1)).log" 2>&1 || status=$?
   grep "^eco_route" "$logs/7_4_repair_$((repair + 1)).log" || true
   if (( status != 0 && status != 2 )); then
