@@ -191,7 +191,23 @@ if { [info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) n
 
 set nets [dict keys $touched]
 note "nets to route: [llength $nets]"
+# Holding a net takes the pins off it, which dont_touch forbids on the spares
+# and tie nets that an earlier band routed
+proc spares_dont_touch { value } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] } {
+      $inst setDoNotTouch $value
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [string match spare_* [$net getName]] } {
+      $net setDoNotTouch $value
+    }
+  }
+}
+spares_dont_touch 0
 lassign [eco_route_finish $nets $::env(ECO_OUT)] markers rerouted blocking
+spares_dont_touch 1
 note "router markers $markers, nets rerouted [llength $rerouted], held nets in markers [llength $blocking]"
 set out [open $::env(ECO_OUT)/eco_route_blocking.txt w]
 puts -nonewline $out [join $blocking "\n"]

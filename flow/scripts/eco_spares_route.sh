@@ -13,10 +13,17 @@ logs=$3
 passes=$4
 repairs=$5
 batches=$6
+# A later first band picks up the bands before it from ROUTE_DIR
+first=${7:-1}
 read -r -a openroad <<< "$OPENROAD"
 
 mkdir -p "$route" "$logs"
-rm -rf "$route"/repair_* "$route"/batch_* "$route/eco_route_open.txt" "$route/eco_route_router_markers.txt" "$route/6_final.odb"
+for dir in "$route"/batch_*; do
+  if [[ -d $dir ]] && (( ${dir##*_} >= first )); then
+    rm -rf "$dir"
+  fi
+done
+rm -rf "$route"/repair_* "$route/eco_route_open.txt" "$route/eco_route_router_markers.txt" "$route/6_final.odb"
 
 # Sessions and passes
 # The groups are routed in bands, one session a band (flow/eco_spares.tcl
@@ -34,6 +41,12 @@ database=$input
 status=0
 for batch in $(seq "$batches"); do
   dir=$route/batch_$batch
+  if (( batch < first )); then
+    band=$(sed -n 's/^router markers \([0-9]*\),.*/\1/p' "$dir/eco_spares.txt")
+    [[ -n $band && -f $dir/6_1_fill.odb ]] || { echo "eco-spares: band $batch has no result to pick up"; exit 1; }
+    echo "eco-spares: band $batch picked up, $band router markers"
+    band=$(( band > 0 ? 2 : 0 ))
+  else
   mkdir -p "$dir"
   release=$dir/eco_route_release.txt
   : > "$release"
@@ -59,6 +72,7 @@ for batch in $(seq "$batches"); do
     sort -u "$release" | sed '/^$/d' > "$release.new"
     mv "$release.new" "$release"
   done
+  fi
   if (( band != 0 )); then
     status=$band
     cat "$dir/eco_route_drc.rpt" >> "$route/eco_route_drc.rpt"
