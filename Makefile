@@ -576,7 +576,7 @@ SP_RESULTS := $(WORK)/results/asap7/rayl/$(SP_VARIANT)
 SP_LOGS := $(WORK)/logs/asap7/rayl/$(SP_VARIANT)
 SP_SIGNOFF_OUT ?= build/signoff/rayl_spares
 SP_ROUTE_INPUTS = $(SP_IN) flow/eco_spares.tcl flow/eco_spares_place.tcl flow/eco_route.tcl \
-  flow/eco_route_check.tcl flow/eco_route_repair.tcl flow/scripts/eco_spares_route.sh
+  flow/eco_route_check.tcl flow/eco_route_repair.tcl flow/eco_spares_finish.tcl flow/scripts/eco_spares_route.sh
 .PHONY: eco-spares eco-spares-only eco-spares-baseline
 
 eco-spares: eco-no-return

@@ -58,11 +58,6 @@ if { ![info exists ::env(ECO_SPARES_UNDER)] || $::env(ECO_SPARES_UNDER) eq "" } 
 }
 if { $fresh } {
   source $root/flow/eco_spares_place.tcl
-  foreach inst [$block getInsts] {
-    if { [string match spare_* [$inst getName]] } {
-      $inst setDoNotTouch 1
-    }
-  }
 }
 set under_by_group [dict create]
 set in [open $::env(ECO_SPARES_UNDER)]
@@ -113,27 +108,19 @@ proc tie_group { group } {
   set hi [odb::dbNet_create $block ${group}_hi]
   set lo [odb::dbNet_create $block ${group}_lo]
   foreach {kind name output net} $::ties {
-    set inst [$block findInst ${group}_$kind]
-    $inst setDoNotTouch 0
-    [$inst findITerm $output] connect [set $net]
-    $inst setDoNotTouch 1
+    [[$block findInst ${group}_$kind] findITerm $output] connect [set $net]
   }
   foreach {kind name count tie} $::mix {
     for {set i 0} {$i < $count} {incr i} {
-      set inst [$block findInst ${group}_$kind$i]
-      $inst setDoNotTouch 0
-      foreach iterm [$inst getITerms] {
+      foreach iterm [[$block findInst ${group}_$kind$i] getITerms] {
         set mterm [$iterm getMTerm]
         # The flops' CLK is a CLOCK pin, not a SIGNAL one
         if { [$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT" } {
           $iterm connect [set $tie]
         }
       }
-      $inst setDoNotTouch 1
     }
   }
-  $hi setDoNotTouch 1
-  $lo setDoNotTouch 1
 }
 foreach group $band_groups {
   tie_group $group
@@ -191,23 +178,7 @@ if { [info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) n
 
 set nets [dict keys $touched]
 note "nets to route: [llength $nets]"
-# Holding a net takes the pins off it, which dont_touch forbids on the spares
-# and tie nets that an earlier band routed
-proc spares_dont_touch { value } {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match spare_* [$inst getName]] } {
-      $inst setDoNotTouch $value
-    }
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if { [string match spare_* [$net getName]] } {
-      $net setDoNotTouch $value
-    }
-  }
-}
-spares_dont_touch 0
 lassign [eco_route_finish $nets $::env(ECO_OUT)] markers rerouted blocking
-spares_dont_touch 1
 note "router markers $markers, nets rerouted [llength $rerouted], held nets in markers [llength $blocking]"
 set out [open $::env(ECO_OUT)/eco_route_blocking.txt w]
 puts -nonewline $out [join $blocking "\n"]

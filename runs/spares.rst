@@ -85,3 +85,50 @@ the stage in ``make signoff``, that is too close, so the run was stopped
 before its third pass. The passes now stop after 5 iterations, and the held
 nets in the markers are released in the next pass instead (up to 6 passes a
 band).
+
+Run 6 (``665c657``) repeated band 1 with 5-iteration passes: the first pass
+gave the same 74 markers and 60 held nets, the second 18 markers with 13
+held nets (12 of them still end-of-line keep-outs on M2 at one spot of a
+released 1.1 net, ``_034928_``, at (99.03, 36.59) um), and the third began
+with 142 nets. At about 10 minutes a pass and several passes a band, the
+four bands would have taken most of three hours, since every released held
+net brings new neighbours. Most of the routing was for the 129 1.1 nets
+over spare flops, so the run was stopped and the flops were made to anchor
+their groups on sites free of M2 wires (specification, "Placement under the
+1.1 wires"). The placement trial of the anchored groups::
+
+    eco: groups on the grid: 36
+    eco: groups: 54, worst reach under 20.0 um
+    eco: spare cells: 972, of them ties: 108
+    eco: spare cells with M2 shapes under routed M2: 16, their 1.1 nets: 67
+
+``make spare-report`` passed on it (54 groups, 972 spares, 1.20% of the
+logic cells, worst reach 19.52 um), and the worked 1.3 example was taken
+again from it (13 spares, every D at least +15.7 ps of hold at FF).
+
+Run 7 (``ab79f88``) routed band 1 (now 19 groups, 50 nets) with passes of
+"5 iterations". The router's end iteration counts from 0, so the pass ran
+iteration 5, the first stubborn-tile iteration, after 38 markers at
+iteration 4. Memory went from 19 to 45 GB within that iteration and the
+kernel killed the session. Passes and repairs now end at iteration 4.
+
+Run 8 (``de8efc0``) routed band 1 (19 groups) in four passes of iterations
+0 to 4, at most 23.2 GB::
+
+    pass  nets  markers  held nets in them  on the clock net
+    1     50    38       38                 8
+    2     88    21       15                 0
+    3     103   47       28                 0
+    4     131   19       11                 0
+
+The scorer's clock net was routed with its double-spacing rule and no
+marker of its own from the second pass on. The markers left lie between
+(152, 23) and (163, 28) um, round that net, where its rule pushes the wires
+of the crowded corner below the triangle buffer: 16 end-of-line keep-outs
+and 2 spacing markers on M2, 12 of them on ``net5714``. Band 2 then stopped
+at once (``ODB-0370``): holding band 1's routed tie nets takes their pins
+off, which ``dont_touch`` forbids. The stage now lifts ``dont_touch`` on the
+spares and tie nets for the router's session and sets it again before the
+database is written. Band 1's database was kept, since that change does not
+touch a session without routed tie nets, and bands 2 to 4 were run from it
+(run 9, ``0606df1``, ``eco_spares_route.sh`` with first band 2).

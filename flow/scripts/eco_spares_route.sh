@@ -135,6 +135,9 @@ for repair in $(seq 0 "$repairs"); do
   sort -u "$route/eco_route_nets.txt" "$dir/eco_route_nets.txt" | sed '/^$/d' > "$route/nets.new"
   mv "$route/nets.new" "$route/eco_route_nets.txt"
 done
-cp "$route/6_1_fill.odb" "$route/6_final.odb"
+ECO_FINISH_IN=$route/6_1_fill.odb ECO_FINISH_OUT=$route/6_final.odb \
+  "${openroad[@]}" "$root/flow/eco_spares_finish.tcl" > "$logs/7_5_finish.log" 2>&1 || \
+  { tail "$logs/7_5_finish.log"; echo "eco-spares: the last step failed"; exit 1; }
+grep "^eco_spares_finish" "$logs/7_5_finish.log"
 cp "${input%.odb}.sdc" "$route/6_final.sdc"
 [[ ! -f $route/eco_route_open.txt ]]
