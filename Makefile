@@ -640,3 +640,22 @@ image-spares:
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen SPARES_DB=$(abspath $(SPARE_DB)) \
 	  SPARES_IMAGE=$(CURDIR)/runs/spares.png SPARES_VIEW=$(abspath $(SP_DIR))/save_image_view.tcl \
 	  $(OPENROAD) flow/scripts/save_image_spares.tcl
+
+# Release 1.2, after make signoff: the views from the spares layout and their
+# checks against the spares configuration (the 1.1 port list), then its
+# release bars
+SP_VIEWS_OUT ?= build/views_spares
+SP_RELEASE_OUT ?= build/signoff/release_spares
+.PHONY: release-spares
+release-spares:
+	status=0; \
+	$(MAKE) --no-print-directory views-only VIEWS_LAYOUT=$(SP_RESULTS) VIEWS_OUT=$(SP_VIEWS_OUT) || \
+	  { echo "make release-spares: views-only failed"; status=1; }; \
+	$(MAKE) --no-print-directory liberty-check VIEWS_OUT=$(SP_VIEWS_OUT) \
+	  LIBERTY_CONFIG=signoff/rayl_spares.toml || \
+	  { echo "make release-spares: liberty-check failed"; status=1; }; \
+	$(MAKE) --no-print-directory abstract-check VIEWS_OUT=$(SP_VIEWS_OUT) || \
+	  { echo "make release-spares: abstract-check failed"; status=1; }; \
+	signoff run signoff/rayl_spares.toml --release --out $(SP_RELEASE_OUT) -j $(THREADS) || \
+	  { echo "make release-spares: signoff run --release failed"; status=1; }; \
+	exit $$status

@@ -781,7 +781,8 @@ added. (In 1.1, ``no_return_stage5``, fed from a flop on another gated
 clock, was estimated at -11.5 ps without wire RC and needed two buffers.)
 In a first trial of the example, one spare buffer raised such a D by about
 9 ps, and a group holds three. The figures are from the placement trial of
-the anchored groups, run record "Spare cells".
+the anchored groups, and ``make spares-example`` on the routed spares
+layout gave the same (run record "Spare cells").
 
 Estimates
 ~~~~~~~~~

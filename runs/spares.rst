@@ -132,3 +132,108 @@ spares and tie nets for the router's session and sets it again before the
 database is written. Band 1's database was kept, since that change does not
 touch a session without routed tie nets, and bands 2 to 4 were run from it
 (run 9, ``0606df1``, ``eco_spares_route.sh`` with first band 2).
+
+Run 9 (``0606df1``) picked up band 1 and routed bands 2 to 4 (at most 25.8
+GB)::
+
+    band  groups  pass  nets  markers  held nets in them
+    2     14      1     66    26       25
+                  2     91    1        2
+                  3     93    0        0
+    3     10      1     38    20       26
+                  2     64    4        9
+                  3     73    2        0
+    4     11      1     22    1        2
+                  2     24    0        0
+
+The router's checker then read 25 boxes over every spare and rerouted wire
+and found 15 markers that name a rerouted net or a spare (5 held nets in
+them). Its first repair stopped at once on ``ODB-0370``: the shared repair
+pass holds every other net as well, the spare tie nets among them. So the
+stage no longer sets ``dont_touch`` in its routing sessions, and a last step
+(``flow/eco_spares_finish.tcl``) sets it on the 972 spares and 108 tie nets
+after the repairs (``6d8ea79``). Run 10 lifted ``dont_touch`` from band 4's
+database by hand, picked up the four bands and ran the checker and repairs::
+
+    check 0   15 markers (5 held nets, 2 with none)
+    repair 1  12 nets, router markers 4
+    check 1   2 markers, rerouted nets against VSS on M3
+    repair 2  3 nets, router markers 24
+    check 2   11 markers, none with a held net
+    repair 3  5 nets, router markers 0
+    check 3   0 markers
+    eco_spares_finish: dont_touch on 972 spare cells and 108 tie nets
+
+The scorer's clock net ``clknet_0_u_range_scorer.g_acc[0].sum_clk`` was
+routed in band 1 with its double-spacing rule kept, and the router reported
+no marker on it in the band's last pass, nor in any repair. The 1.1 item of
+five single-spacing places is closed by the router's count.
+
+Runs 9 and 10 used the stage's scripts as committed at ``6d8ea79`` for every
+session they ran; band 1's database came from run 8 and had ``dont_touch``
+lifted by hand, neither of which the router reads. A run of ``make
+eco-spares`` from its start, as ``make signoff`` does it, has not been made
+yet.
+
+Bad inputs
+----------
+
+``make spares-bad-inputs`` on the spares layout of run 10 (``6d8ea79``, 8
+min 23 s), each check run on a bad copy and expected to fail::
+
+    FAIL reach: 19869 logic cells are more than 20.0 um from every group, the worst output666 at (2.62, 27.95) um is 86.78 um from group 51
+    FAIL untied: spare_g00_ao0/A1 has no net
+    scan_trace: error: 1 scan flops on no chain, first spare_g00_flop0
+    scan_trace: error: 1 scan flops on no chain, first eco_stray_flop
+    clock_report: miss: 1 registers whose clock pin traces to no clock port   (4 times)
+    spares_bad_inputs: 8 rejected, 0 not
+
+The first two are the spare report on a copy without the groups of the
+core's south-west quarter and on one with a spare input left open. The
+others are the scan shift and the clock report (at SS and FF) on a spare
+list without one spare flop, and on a copy with one tied scan flop outside
+the spare names (``eco_stray_flop``). CI reads ``signoff/rayl_spares.toml``
+(lock, design); a copy with an unclosed array fails there with ``SIGNOFF
+ERROR`` and exit status 2.
+
+Sign-off of the workspace spares layout
+---------------------------------------
+
+``make signoff-spares-layout`` on run 10's layout (``6d8ea79``, started
+12:51 UTC, the sign-off run 35 min)::
+
+    PASS  frozen       8 of 8 items passed, 252 s
+            note: clock_tree: frozen.except allows 108 changes
+            note: logic: frozen.except allows 108 changes
+    PASS  lvs          7 of 7 items passed, 1445 s
+    PASS  routing      6 of 6 items passed, 2080 s
+    PASS  goals        8 of 8 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for rayl_spares: run once with --record, and commit it
+    SIGNOFF FAIL rayl_spares (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check but record passed. Record fails until a run with ``--record``
+writes the configuration's row; that run is the clean-clone ``make
+signoff``, which was not started in this session, since with the spares
+stage it takes longer than the time that was left.
+
+=======================  ==========  ==========  =============================
+figure                   1.1         spares      note
+=======================  ==========  ==========  =============================
+setup at SS              +24.1 ps    +23.6 ps    sign-off's slack
+hold at FF               +5.9 ps     +5.9 ps
+power                    62.95 mW    62.95 mW    the spares do not switch
+IR drop                  0.93%       0.93%
+wire length              417,743 um  418,550 um
+cells added              --          972         goal at most 1,728
+cells moved, removed,    --          0, 0, 0     goals 0 (moved, removed)
+resized
+nets rerouted            --          319         goal at most 540
+=======================  ==========  ==========  =============================
+
+The timing ECO's step found nothing to mend (setup at SS +23.6 ps, hold at
+FF +5.2 ps by its own estimate before and after, 0 slew misses), so it
+swapped no cell. ``make spare-report``: PASS, 54 groups, 1.20% of the logic
+cells, worst reach 19.52 um (``_105523_`` from group 43).
+``make spares-example`` on this layout gave the figures of the placement
+trial (13 spares, every D at least +15.7 ps of hold at FF).
