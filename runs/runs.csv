@@ -51,3 +51,4 @@ make_signoff_9_no_return_repair1,eco_route,,,,,0,
 make_signoff_9_no_return,signoff,24.1,,5.9,,0,11169
 make_signoff_9_no_return_release,signoff,24.1,,5.9,,0,11169
 make_signoff_9_no_return_release_ws_lock,signoff,24.1,,5.9,,0,11169
+spares_ws_run10,signoff,23.6,,5.9,,0,11285

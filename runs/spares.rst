@@ -237,3 +237,23 @@ swapped no cell. ``make spare-report``: PASS, 54 groups, 1.20% of the logic
 cells, worst reach 19.52 um (``_105523_`` from group 43).
 ``make spares-example`` on this layout gave the figures of the placement
 trial (13 spares, every D at least +15.7 ps of hold at FF).
+
+The own checks in the same target, with the spare list, all passed:
+
+=====================  ==================================================
+check                  result on the spares layout
+=====================  ==================================================
+``spare-report``       PASS: 54 groups, 972 spares, worst reach 19.52 um
+``clock-report``       PASS at SS and FF, 108 spare flops left out;
+                       core_clk skew 90.5 ps at SS and 58.7 ps at FF,
+                       cfg_clk 13.6 and 9.9 ps, as in 1.1
+``stage-slack``        PASS: setup at SS box stage 1 +23.6 ps, triangle
+                       stage 9 +64.3 ps; hold at FF box stage 4 +9.9 ps,
+                       triangle stage 2 +8.8 ps
+``vt-util``            SLVT 5.7%; 58.3% of the core with macros, 50.8%
+                       outside them
+``scan-shift``         PASS: 8 chains, 10,172 flops in them, 1,720 shifts;
+                       108 spare flops left out
+=====================  ==================================================
+
+The target's exit status was 2, from the sign-off run's record check alone.
