@@ -7,8 +7,10 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable held high: scan flops shift and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is not held here: it is high while a chain shifts and falls for
+# the capture cycle, so its path from the port to the scan enable of every
+# scan flop and every clock gate is timed against the 4 ns budget below. The
+# clock gates pass the clock with their enables free, as in the flow's SDC.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
