@@ -111,7 +111,8 @@ A child record has the box planes on the map grid (9 bits each: x min [8:0],
 y min [17:9], z min [26:18], x max [35:27], y max [44:36], z max [53:45]), the
 index [61:54] and the kind [63:62]. Kind 0 is an inner node at that node
 address, and kinds 1 to 3 are a leaf of that many triangles starting at that
-triangle address. Kind 0 with index 0 is an empty child.
+triangle address. Triangle addresses wrap from 255 to 0. Kind 0 with index 0
+is an empty child.
 
 Registers
 ---------
@@ -121,11 +122,12 @@ ignored. Byte strobes are honoured on writes. Bits outside the listed fields
 read 0. An address that holds no register reads 0 and ignores writes, and
 every response is OKAY. Write address and data are accepted together one
 ``cfg_clk`` cycle after both are valid, and the response follows in the next
-cycle. A read address is accepted while no read response is pending, and the
-data follows in the next cycle. ``STATUS`` reads 3 (idle, map ready) after
-both resets with ``run`` clear. A write of ``CTRL`` reaches the core within
-eight ``core_clk`` cycles, so a hypothesis or map word can still be taken up to
-eight cycles after ``run`` is written.
+cycle. A read address is accepted while no read response is pending, from
+the ``cfg_clk`` edge after the one at which the previous response is taken,
+and the data follows in the next cycle. ``STATUS`` reads 3 (idle, map
+ready) after both resets with ``run`` clear. A write of ``CTRL`` reaches the
+core within eight ``core_clk`` cycles, so a hypothesis or map word can still
+be taken up to eight cycles after ``run`` is written.
 
 =======  ====================  ====  =====  =============================================
 offset   name                  type  reset  fields
@@ -146,8 +148,15 @@ offset   name                  type  reset  fields
 0x03C    ``VERSION``           RO    .      0x5241_0100
 =======  ====================  ====  =====  =============================================
 
+``STATUS`` shows its bits as they are at the ``cfg_clk`` edge that accepts
+the read. Engine idle is set from the second ``core_clk`` edge after the last
+score handshake and cleared at a hypothesis handshake. Map ready is engine
+idle with ``run`` clear, and copy valid is the configuration copy's valid
+flag.
+
 The counters are 32 bits, wrap, and live in the core domain. A core reset and
-the clear bit set them to zero.
+the clear bit set them to zero, and a configuration reset leaves them as they
+are.
 
 A hypothesis keeps the engine busy from the cycle after its handshake up to
 and including the cycle in which its score is taken. If the hypothesis
@@ -210,5 +219,9 @@ Ports in reset
 ``map_ready``, ``hyp_ready`` and ``score_valid`` are low from the third rising
 ``core_clk`` edge after ``core_rst_n`` falls through the second rising edge
 after it rises, which is the span of the synchronized reset. The AXI ready
-outputs are low over the same span on ``cfg_clk`` for ``cfg_rst_n``, and
-``axi_bvalid`` and ``axi_rvalid`` are low from its second cycle.
+outputs, ``axi_bvalid`` and ``axi_rvalid`` are low over the same span on
+``cfg_clk`` for ``cfg_rst_n``. A port is low at an edge when it is sampled low
+there. ``map_ready`` stays low one edge longer, until the registered idle flag
+is set, so the first map word can be taken at the fourth edge after the rise,
+and ``hyp_ready`` stays low until a copy is taken. A read address can be
+taken at the third ``cfg_clk`` edge after ``cfg_rst_n`` rises.

@@ -385,8 +385,8 @@ map-load pipeline carries no reset, so a word accepted before the reset is
 still written. The pipeline is three stages deep, and the minimum length
 leaves it empty when the reset ends.
 
-``cfg_rst_n`` (at least 4 ``cfg_clk`` cycles low) returns every register to
-its reset value, which clears ``run``, and the AXI slave accepts nothing
+``cfg_rst_n`` (at least 4 ``cfg_clk`` cycles low) returns every register
+except the counters to its reset value, which clears ``run``, and the AXI slave accepts nothing
 while it is in effect. The core sees ``run`` clear and finishes every
 accepted hypothesis with its copy.
 
@@ -407,11 +407,17 @@ register bank by its stage valid.
 Throughput and latency
 ----------------------
 
-A beam costs ``max(N, TRI_II * T) * 1.2`` cycles, where ``N`` is the mean
-number of box steps per beam (pop steps included) and ``T`` the mean number of
-triangle tests. The factor 1.2 allows for slot conflicts: launches that wait
-for free banks, scorer reads that wait for a free cycle on banks 4 and 5, and
-rays that are not ready when a tester is free. The block is built at
+A beam costs at most ``max(1.2 * max(N, TRI_II * T), N + 3)`` cycles on
+hypotheses of at least eight beams, where ``N`` is the mean number of box
+steps per beam (pop steps included) and ``T`` the mean number of triangle
+tests. The factor 1.2 allows for slot conflicts: launches that wait for free
+banks, scorer reads that wait for a free cycle on banks 4 and 5, and rays that
+are not ready when a tester is free. The term ``N + 3`` is the launch, which
+takes a cycle of its own on every bank, so a beam never costs less than
+``N + 1`` cycles. With fewer beams per hypothesis the four accumulators, which
+hold at most four hypotheses, keep too few rays in flight, and a beam costs
+more (on the reference map about 72 cycles at one beam per hypothesis, 41 at
+two and 28 to 30 at three, at either ``TRI_II``). The block is built at
 ``TRI_II = 3`` (see Size). On the reference workload (``N`` 13.99, ``T``
 5.87) the target is then ``1.2 * max(13.99, 3 * 5.87) = 21.1`` cycles per
 beam, and the bench measures 17.82. At ``TRI_II = 2`` the same rule gives
