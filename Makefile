@@ -143,7 +143,7 @@ SIGNOFF_OUT ?= build/signoff/rayl
 SIGNOFF_ARGS ?=
 # The signed-off layout is the ECO's (signoff/rayl.toml's layout)
 LAYOUT_RESULTS := $(ECO_RESULTS)
-LAYOUT_CHECKS := clock-report stage-slack vt-util scan-shift
+LAYOUT_CHECKS := clock-report stage-slack vt-util scan-shift scan-enable
 OWN_CHECKS := xstate xstate-synth
 .PHONY: signoff signoff-base signoff-releases
 # Parts that do not depend on each other run side by side: the 1.0 sign-off
@@ -262,6 +262,23 @@ clock-report:
 	    tee $(REPORTS)/rayl_clock_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
+
+# Scan enable in mode shift at SS and FF: its tree to every scan flop and
+# clock gate, and its arrival there, on sign-off's parasitics
+.PHONY: scan-enable scan-enable-bad-inputs
+scan-enable:
+	status=0; \
+	for corner in slow fast; do \
+	  $(FLOW_ENV) CORNER=$$corner \
+	    SIGNOFF_PARASITICS=$(abspath $(or $(SIGNOFF_PARASITICS),$(SIGNOFF_OUT)/parasitics)) \
+	    $(OPENROAD) scripts/scan_enable.tcl 2>&1 | tee $(REPORTS)/rayl_scan_enable_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Bad inputs that scan-enable must reject, on the signed-off 1.0 layout
+scan-enable-bad-inputs:
+	THREADS=4 tests/scan_enable_bad_inputs.sh $(LAYOUT_RESULTS) \
+	  $(abspath $(or $(SIGNOFF_PARASITICS),$(SIGNOFF_OUT)/parasitics)) build/scan-enable-bad
 
 # Scan shift through every chain of a database (SCAN_DB, default 6_final),
 # and the four-state reset check on the RTL and the synthesized netlist
