@@ -6,9 +6,9 @@ create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable stays free here, unlike in sign-off. Held at 1, it would stop
-# OpenSTA from passing a clock through the gates, and shift paths would get no
-# hold repair.
+# Scan enable stays free here, as in sign-off's shift mode. Held at 1, it would
+# stop OpenSTA from passing a clock through the gates, and shift paths would
+# get no hold repair.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

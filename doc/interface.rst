@@ -172,14 +172,20 @@ Budgets count from the mean clock arrival at the registers, and hold for
 inputs and outputs alike. Every port is driven by ``BUFx4_ASAP7_75t_L`` and
 loaded with 10 fF.
 
-==========================  ==========  ===========  ==========
-ports                       clock       ``func``     ``shift``
-==========================  ==========  ===========  ==========
-``map_*``                   core_clk    550 ps       4.0 ns
-``axi_*``                   cfg_clk     1.0 ns       4.0 ns
-``hyp_*``, ``score_*``      core_clk    400 ps       4.0 ns
-``scan_*``, resets          core_clk    550 ps       4.0 ns
-==========================  ==========  ===========  ==========
+=====================================  ==========  ===========  ==========
+ports                                  clock       ``func``     ``shift``
+=====================================  ==========  ===========  ==========
+``map_*``                              core_clk    550 ps       4.0 ns
+``axi_*``                              cfg_clk     1.0 ns       4.0 ns
+``hyp_*``, ``score_*``                 core_clk    400 ps       4.0 ns
+``scan_in``, ``scan_out``, resets      core_clk    550 ps       4.0 ns
+``scan_en``                            core_clk    held low     4.0 ns
+=====================================  ==========  ===========  ==========
+
+``scan_en`` is low in functional use and has no budget in ``func``, where it
+is a constant and no path from it is timed (the ``func`` constraints give it
+the 550 ps of the south ports, which the constant overrides). In ``shift`` it
+is timed to the scan enable of every scan flop and clock gate.
 
 Where requests meet
 -------------------

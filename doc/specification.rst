@@ -398,7 +398,10 @@ the SoC's clock controller, so both arrive with rising edges aligned. Every
 path between the two is timed synchronously. Values written on ``cfg_clk`` are
 sampled directly by ``core_clk`` flops and the reverse, with no synchronizer.
 In ``shift`` both clock ports carry the 100 MHz scan clock and ``scan_en`` is
-high.
+high while the chains shift and low for a capture cycle. Sign-off holds
+``scan_en`` low in ``func`` and leaves it free in ``shift``, where its tree to
+the scan enable of every scan flop and clock gate is timed against its 4.0 ns
+budget.
 
 Clock gates (``rayl_clock_gate``, test enable on ``scan_en``) gate the read
 and write clocks of the ray-state banks by their enables, and every pipeline
