@@ -47,13 +47,13 @@ reason = "flops are swapped to scan flops and stitched into chains after synthes
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset comes from the SoC with no timing to our clocks and enters a two-stage synchronizer on core_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the configuration reset comes from the SoC with no timing to our clocks and enters a two-stage synchronizer on cfg_clk"
 
 [[allow]]
