@@ -84,14 +84,17 @@ The last column names the test or run that covers the case.
        the gates, so shift hold went unrepaired, and shift budgets covered
        only the south ports.
      - medium
-     - The flow's SDC leaves ``scan_en`` free, sign-off's modes hold it by case
-       analysis, and every port has 4.0 ns in ``shift``.
-     - ``signoff run`` timing in ``shift`` (first whole run: setup +5.36 ns
-       at SS, hold -5.1 ps at FF on four input-port paths, as in ``func``,
-       one of them from ``scan_in[6]``; on the ECO layout of ``make signoff``
-       from an empty build folder: shift setup +5.375 ns at SS, hold +5.9 ps
-       at FF in both modes); the scan shift simulation (8 of 8 chains on the
-       ECO database); ``runs/signoff.rst``, ``runs/eco.rst``
+     - The flow's SDC and sign-off's ``shift`` leave ``scan_en`` free, and
+       ``func`` holds it low by case analysis. Every port has 4.0 ns in
+       ``shift``, ``scan_en`` included, whose tree to every scan flop and
+       clock gate is timed there; in ``func`` it is a constant and has no
+       budget.
+     - ``signoff run`` timing in ``shift`` on the three layouts of ``make
+       signoff`` from an empty build folder (``runs/make_signoff.rst``, tenth
+       run); ``make scan-enable`` at SS and FF on each (1.0: latest 311.7 ps
+       from the pin at SS, hold slack 17.9 ps at FF) and its bad inputs
+       (``runs/scan_enable.rst``); the scan shift simulation (8 of 8 chains
+       on each layout)
    * - R10
      - At ``TRI_II`` = 3 a beam costs 1.2 x max(14, 18) = 21.6 cycles, and the
        nearer-count rule picks 3 whenever the count at 2 is above about

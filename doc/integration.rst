@@ -85,13 +85,16 @@ map load (west)           ``map_*``                core      550 ps
 AXI4-Lite (west)          ``axi_*``                cfg       1000 ps
 hypotheses (north)        ``hyp_*``                core      400 ps
 scores (east)             ``score_*``              core      400 ps
-scan (south)              ``scan_en``, ``scan_*``  core      550 ps
+scan (south)              ``scan_in``,             core      550 ps
+                          ``scan_out``
 ========================  =======================  ========  ===========
 
 A budget is the delay that the SoC may spend outside the block on an input
 (after its launch) or an output (before its capture), and the SoC must hold
 each input for 0 ps after the clock at the registers. Inputs are taken as
-driven by a ``BUFx4`` and outputs see 10 fF.
+driven by a ``BUFx4`` and outputs see 10 fF. ``scan_en`` has no budget in
+functional use, where it is tied low; in scan shift it has 4.0 ns of the
+scan cycle, like every port (section "Scan").
 
 Resets
 ------
@@ -122,6 +125,21 @@ chain      clock           flops           at the port
 
 The exact length of each chain is in the ``make scan-shift`` report, which
 flushes every chain on the sign-off netlist.
+
+``scan_en`` is timed in ``shift`` only, with 4.0 ns after the mean clock
+arrival at the registers for its rise and its fall, and must be held for 0 ps
+after it. It reaches the scan enable of each of the 10,141 scan flops (10,172 in
+1.1) and 196 clock gates through at most 10 buffers. The SoC's capture cycle runs on
+the scan clock: a capture at the functional 1 GHz is not timed. From the
+``scan_en`` pin (``make scan-enable``, on sign-off's parasitics):
+
+=========  ===================  ===================  ============  ============
+layout     latest at flops      latest at gates      earliest      hold slack
+           SS / FF              SS / FF              SS / FF       at FF
+=========  ===================  ===================  ============  ============
+1.0        311.7 / 227.0 ps     282.2 / 204.2 ps     82.6 / 56.5   17.9 ps
+1.1        313.9 / 227.0 ps     282.2 / 204.2 ps     82.6 / 56.5   17.8 ps
+=========  ===================  ===================  ============  ============
 
 Views
 -----

@@ -392,3 +392,88 @@ earliest-output margin ``axi_*`` 91.4 ps at SS and 48.0 ps at FF);
 signoff/rayl_no_return.toml --release``::
 
     SIGNOFF PASS rayl_no_return: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Tenth run: all three layouts, scan_en timed in shift
+----------------------------------------------------
+
+A new clone at commit ``f5768d9``, which leaves ``scan_en`` free in
+``shift`` (``runs/scan_enable.rst``), with an empty ``build/`` and an empty
+home directory, run as in the first run with ``SIGNOFF_ARGS=--record`` (26
+and 27 December 2026, UTC). At 20:48, during placement, the clone was
+brought to ``514601b`` (``make scan-enable`` among the layout checks), and
+at 23:44, after the 1.0 sign-off and during the no-return ECO's routing, to
+``8300300`` (the reset crossings listed for ``shift``). The commits in
+between change documents, the sign-off configurations, the scan-enable
+report and its targets, and a comment in the flow's SDC, which the
+no-return ECO's routing stage reads; none of them changes what a layout
+stage writes. Beside it in the workspace ran only the early sign-off on the
+clone's placed database and short reports.
+
+Times from the databases' stamps and logs: start 20:43, synthesis 20:45,
+floorplan 20:48, placement 20:58, clock tree 21:08, global route 21:29,
+detailed route 22:51 (1 h 22 min), GDS 22:57, timing ECO database 23:03,
+1.0 sign-off done 23:40, own checks on the 1.0 layout done 23:44;
+no-return ECO: routing baseline done 23:14, routing passes and the
+checker's repair, Vt step and ECO database 00:28; 1.1 sign-off and own
+checks done about 01:20; the spares stage began at about 00:45.
+
+The 1.0 sign-off failed one check::
+
+    FAIL  crossings    5 of 6 items passed, 133 s
+            fail unlisted/shift: 2 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to u_cfg_reset_sync.first_stage (core_clk), core_rst_n (asynchronous) to u_core_reset_sync.first_stage (core_clk). ...
+    SIGNOFF FAIL rayl (not signed off): 27 passed; failed: crossings; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+With ``scan_en`` free, the resets' paths into their synchronizers are live in
+``shift``. Both ``[[crossing]]`` entries now list ``shift`` beside ``func``
+(``8300300``), and the whole 1.0 sign-off was run again in the clone on the
+same layout (``signoff run signoff/rayl.toml --record``, 23:45 to 00:22)::
+
+    SIGNOFF PASS rayl: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The 1.1 sign-off ran with the listed crossings from the start::
+
+    SIGNOFF PASS rayl_no_return: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+================================  ==========================================
+part                              result
+================================  ==========================================
+1.0: ``signoff run``              SIGNOFF PASS, 28 passed (second run);
+                                  setup SS +24.2 ps, hold FF +5.9 ps, shift
+                                  setup SS +5.375 ns, 62.95 mW; timed
+                                  endpoints 53,003 (42,666 before), 5
+                                  exceptions (6 before); port skew 44.5 ps
+1.0: own checks                   ``clock-report`` PASS (core_clk skew
+                                  90.5 ps SS, 57.9 ps FF), ``stage-slack``
+                                  PASS (box stage 1 +24.2 ps, triangle stage
+                                  9 +64.7 ps; hold box stage 4 +9.7 ps,
+                                  triangle stage 2 +8.8 ps), ``vt-util``
+                                  PASS (SLVT 5.7%), ``scan-shift`` PASS (8
+                                  chains, 1,691 shifts), ``scan-enable``
+                                  PASS at SS and FF (10,141 scan flops, 196
+                                  clock gates; latest 311.7 ps SS, 227.0 ps
+                                  FF; hold slack 17.9 ps FF), ``xstate``
+                                  and ``xstate-synth`` PASS
+1.0: ``scan-enable-bad-inputs``   4 of 4 rejected
+No-return ECO routing             as in the ninth run: baseline 0 markers;
+                                  passes 1 to 3: 75, 2 and 0 markers (397,
+                                  432 and 433 nets rerouted); checker 7
+                                  markers, repair 1, checker 0; after the
+                                  Vt step setup SS +24.1 ps, hold FF +5.8 ps
+1.1: ``signoff run``              SIGNOFF PASS, 28 passed; cells added 220,
+                                  moved, removed and resized 0, nets
+                                  rerouted 429; setup SS +24.1 ps, hold FF
+                                  +5.9 ps, 62.95 mW, IR drop 0.93%; timed
+                                  endpoints 53,172 (42,804 before)
+1.1: own checks                   ``clock-report`` PASS (90.5 / 58.7 ps),
+                                  ``stage-slack`` PASS (+24.1 / +64.5 ps,
+                                  hold +9.8 / +8.8 ps), ``vt-util`` PASS,
+                                  ``scan-shift`` PASS (8 chains, 1,720
+                                  shifts), ``scan-enable`` PASS (10,172
+                                  scan flops, 196 clock gates; latest
+                                  313.9 ps SS, 227.0 ps FF; hold slack
+                                  17.8 ps FF), ``xstate`` and
+                                  ``xstate-synth`` on the patched copy PASS
+================================  ==========================================
+
+``runs/signoff.csv`` holds the rows that the two passing runs wrote; only
+``timed_endpoints`` and ``exceptions`` differ from the ninth run's.

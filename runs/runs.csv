@@ -52,3 +52,5 @@ make_signoff_9_no_return,signoff,24.1,,5.9,,0,11169
 make_signoff_9_no_return_release,signoff,24.1,,5.9,,0,11169
 make_signoff_9_no_return_release_ws_lock,signoff,24.1,,5.9,,0,11169
 spares_ws_run10,signoff,23.6,,5.9,,0,11285
+make_signoff_10,signoff,24.2,,5.9,,0,11140
+make_signoff_10_no_return,signoff,24.1,,5.9,,0,11169
