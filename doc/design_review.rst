@@ -89,12 +89,12 @@ The last column names the test or run that covers the case.
        ``shift``, ``scan_en`` included, whose tree to every scan flop and
        clock gate is timed there; in ``func`` it is a constant and has no
        budget.
-     - ``signoff run`` timing in ``shift`` on the three layouts of ``make
-       signoff`` from an empty build folder (``runs/make_signoff.rst``, tenth
-       run); ``make scan-enable`` at SS and FF on each (1.0: latest 311.7 ps
-       from the pin at SS, hold slack 17.9 ps at FF) and its bad inputs
-       (``runs/scan_enable.rst``); the scan shift simulation (8 of 8 chains
-       on each layout)
+     - ``signoff run`` timing in ``shift`` on the 1.0 and 1.1 layouts of
+       ``make signoff`` from an empty build folder (``runs/make_signoff.rst``,
+       tenth run); ``make scan-enable`` at SS and FF on each (1.0: latest
+       311.7 ps from the pin at SS, hold slack 17.9 ps at FF) and its bad
+       inputs (``runs/scan_enable.rst``); the scan shift simulation (8 of 8
+       chains on each layout)
    * - R10
      - At ``TRI_II`` = 3 a beam costs 1.2 x max(14, 18) = 21.6 cycles, and the
        nearer-count rule picks 3 whenever the count at 2 is above about

@@ -477,3 +477,15 @@ No-return ECO routing             as in the ninth run: baseline 0 markers;
 
 ``runs/signoff.csv`` holds the rows that the two passing runs wrote; only
 ``timed_endpoints`` and ``exceptions`` differ from the ninth run's.
+
+The spares stage began at about 00:45 with its routing baseline (PASS, 0
+markers, 0 nets rerouted, 2.5 min) and placed the same 54 groups as the
+workspace layout (972 cells, 16 flops under routed M2 with 67 1.1 nets).
+Band 1 (19 groups) took four router passes, with 38, 21, 47 and 19 markers
+(50 to 125 nets rerouted) and none on the scorer's clock net after the
+first; band 2 read 26 markers after its first pass at 01:56. The machine
+also ran a clean-clone CI run from 01:23 to 01:48. The session had to end
+before bands 3 and 4, the checker's repairs, the spares sign-off and its
+own checks could run, so ``make signoff`` was stopped at 01:57 in band 2
+(``Terminated``) and has no exit status of its own; release 1.2 has no
+layout from this run.

@@ -120,3 +120,6 @@ layout     flops, latest  gates, latest  earliest      hold slack    setup
 What is not timed: a capture at the functional 1 GHz. ``shift`` runs both
 clocks at the 100 MHz scan clock, so ``scan_en`` is held to the scan cycle
 only.
+
+The spares layout of release 1.2 has not been checked: the tenth run's
+spares stage was stopped before it gave a layout.

@@ -257,3 +257,16 @@ check                  result on the spares layout
 =====================  ==================================================
 
 The target's exit status was 2, from the sign-off run's record check alone.
+
+The workspace layout's sign-off and own checks above predate ``scan_en``
+timed in ``shift`` (``runs/scan_enable.rst``) and the reset crossings listed
+for ``shift``; they were not run again on it.
+
+Clean-clone run
+---------------
+
+The tenth ``make signoff`` run (``runs/make_signoff.rst``) ran the stage
+from its start in a clean clone: the routing baseline passed (0 markers),
+the same 54 groups were placed, and band 1 took four passes (38, 21, 47 and
+19 markers; none on the scorer's clock net from the second pass on). It was
+stopped in band 2 when the session had to end, so it gave no layout.
