@@ -150,7 +150,8 @@ offset   name                  type  reset  fields
 
 ``STATUS`` shows its bits as they are at the ``cfg_clk`` edge that accepts
 the read. Engine idle is set from the second ``core_clk`` edge after the last
-score handshake and cleared at a hypothesis handshake. Map ready is engine
+score handshake and cleared from the ``core_clk`` edge after a hypothesis
+handshake. Map ready is engine
 idle with ``run`` clear, and copy valid is the configuration copy's valid
 flag.
 
@@ -230,4 +231,6 @@ outputs, ``axi_bvalid`` and ``axi_rvalid`` are low over the same span on
 there. ``map_ready`` stays low one edge longer, until the registered idle flag
 is set, so the first map word can be taken at the fourth edge after the rise,
 and ``hyp_ready`` stays low until a copy is taken. A read address can be
-taken at the third ``cfg_clk`` edge after ``cfg_rst_n`` rises.
+taken at the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, and a write
+at the fourth, since write address and data count as valid only from the
+third.
