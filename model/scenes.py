@@ -1,10 +1,12 @@
 """Test scenes for tests/cases/, all from fixed seeds."""
 
+import contextlib
 import math
 
 import numpy as np
 
 from . import bvh
+from . import fixed
 from . import floatmodel
 from .fixed import (NO_HIT, Config, MapImage, beam_fields, box_child, pack_beam, pack_hyp,
                     ray_recip, run_hypothesis, run_scene, score_bin)
@@ -591,6 +593,135 @@ def launch():
     return scene
 
 
+# reciprocal seed table
+
+SEED_PLANE_X = 12301
+SEED_RANGE = 17000
+SEED_PLATES = ((-512, -1400, 2047, 1023), (-512, 300, 2039, 1017))
+
+
+def seed_changes(index):
+    """The values that a fault in one table entry is checked against: the
+    entry +-1 and +-2, and the entry with one of its 11 stored bits flipped.
+    Bit 11 of every entry is a constant 1 in the RTL, so it is left out."""
+    seed = fixed.SEED[index]
+    return sorted({seed + d for d in (-2, -1, 1, 2)} | {seed ^ (1 << b) for b in range(11)})
+
+
+@contextlib.contextmanager
+def seed_entry(index, value):
+    """The model with table entry `index` changed to `value`."""
+    old = fixed.SEED[index]
+    fixed.SEED[index] = value
+    try:
+        yield
+    finally:
+        fixed.SEED[index] = old
+
+
+def _seed_plates():
+    return [bvh.Triangle((SEED_PLANE_X, y0, z0), (SEED_PLANE_X, y0 + along_y, z0),
+                         (SEED_PLANE_X, y0, z0 + along_z), 0x600 + k)
+            for k, (y0, z0, along_y, along_z) in enumerate(SEED_PLATES)]
+
+
+def _det_mantissa(det):
+    lead = det.bit_length() - 1
+    return det >> (lead - 17) if lead >= 17 else det << (17 - lead)
+
+
+def seed_table():
+    """Every entry of the reciprocal's seed table seen at the score. Two
+    right triangles lie in the plane x = SEED_PLANE_X, one above the other,
+    in one leaf under the root. The one beam points along +x, and each
+    hypothesis turns it by its own yaw, with cos from 0.5 to 1.0, and stands
+    SEED_RANGE u from the centre of one triangle's inner quarter. The
+    triangle test's determinant is the triangle's two edge lengths times
+    cos, so over the yaws its mantissa sweeps every table entry. For each
+    entry the hypotheses are picked so that every value in seed_changes
+    alters the reciprocal of at least one of them. The bin shift is 0, so
+    each u/16 of distance from the measured range is a bin of its own with
+    its own table value, and every distance falls well inside the 63 bins.
+    The scene checks in the model that each hit is on its triangle and that
+    each change of each entry alters at least one score."""
+    plates = _seed_plates()
+    stored = [bvh.orient(t) for t in plates]
+    origin = (-16384, -16384, -16384)
+    built = bvh.build_from_tree((plates, None), origin, 7)
+    image = built.image
+    image.write(2, 0, pack_beam((16384, 0, 0), SEED_RANGE))
+    for b in range(64):
+        image.write(3, b, 0x1000 * (b + 1) + b)
+    config = Config(origin, 7, 0, 0)
+
+    def recip_with(mant, seed):
+        with seed_entry((mant >> 10) & 127, seed):
+            return fixed.recip(mant)
+
+    # candidates by table entry: (changes seen, plate, cos)
+    candidates = {}
+    for k, tri in enumerate(stored):
+        for cos in range(8192, 16385):
+            sin = int(round(math.sqrt(16384 ** 2 - cos * cos)))
+            det = abs(fixed.tri_test((0, 0, 0), (cos, sin, 0), tri.e1, tri.e2, tri.v0,
+                                     NO_HIT)["det"])
+            mant = _det_mantissa(det)
+            index = (mant >> 10) & 127
+            plain = fixed.recip(mant)
+            seen = frozenset(v for v in seed_changes(index) if recip_with(mant, v) != plain)
+            candidates.setdefault(index, []).append((seen, k, cos))
+
+    picks = []
+    for index in range(128):
+        wanted = set(seed_changes(index))
+        while wanted:
+            seen, k, cos = max(candidates.get(index, []), key=lambda c: len(c[0] & wanted),
+                               default=(frozenset(), 0, 0))
+            if not seen & wanted:
+                raise RuntimeError(f"seed_table: no yaw shows entry {index} as {sorted(wanted)}")
+            picks.append((index, k, cos))
+            wanted -= seen
+
+    hyps = []
+    target = SEED_RANGE << 4
+    for n, (index, k, cos) in enumerate(picks):
+        y0, z0, along_y, along_z = SEED_PLATES[k]
+        sin = int(round(math.sqrt(16384 ** 2 - cos * cos)))
+        if n % 2:
+            sin = -sin
+        aim_y = y0 + along_y // 4
+        aim_z = z0 + along_z // 4
+        # The distance in u/16 is about (SEED_PLANE_X - x) * 2**18 / cos, and
+        # rounding moves it by a few tens more, so the x nearest the measured
+        # range is taken from the model.
+        def hyp_at(x):
+            y = aim_y - int(round((SEED_PLANE_X - x) * sin / cos))
+            return pack_hyp((x, y, aim_z), cos, sin, 0x6000 + n)
+
+        def error(x):
+            best = run_hypothesis(image, config, hyp_at(x), keep_rays=True).rays[0].best
+            return abs(best - target)
+
+        start = SEED_PLANE_X - int(round(target * cos / (1 << 18)))
+        hyps.append(hyp_at(min(range(start - 2, start + 3), key=error)))
+
+    scene = Scene("seed_table", image, config, hyps)
+    plain = run_scene(image, config, hyps)[0]
+    for n, (index, k, cos) in enumerate(picks):
+        ray = run_hypothesis(image, config, hyps[n], keep_rays=True).rays[0]
+        bin_ = score_bin(ray.best, SEED_RANGE, 0)
+        if ray.tri_id != plates[k].tri_id or not 4 <= bin_ <= 58:
+            raise RuntimeError(f"seed_table: hypothesis {n} hits {ray.tri_id:#x} in bin {bin_}")
+    for index in range(128):
+        mine = [n for n, pick in enumerate(picks) if pick[0] == index]
+        for value in seed_changes(index):
+            with seed_entry(index, value):
+                changed = [run_hypothesis(image, config, hyps[n]).word() for n in mine]
+            if changed == [plain[n].word() for n in mine]:
+                raise RuntimeError(f"seed_table: entry {index} as {value} changes no score")
+    return scene
+
+
 SCENES = {
     "reference": reference,
     "single_beam": single_beam,
@@ -606,6 +737,7 @@ SCENES = {
     "edges": edges,
     "leaf_chain": leaf_chain,
     "launch": launch,
+    "seed_table": seed_table,
 }
 
 

@@ -5,7 +5,7 @@ import random
 import re
 import unittest
 
-from . import bvh, fixed, floatmodel, hexio
+from . import bvh, fixed, floatmodel, hexio, scenes
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -241,6 +241,28 @@ class Scenes(unittest.TestCase):
             results, model_perf = fixed.run_scene(image, config, hyps)
             self.assertEqual([r.word() for r in results], scores, name)
             self.assertEqual(list(model_perf), perf, name)
+
+    def test_seed_table_sees_every_entry(self):
+        """Each change that scenes.seed_changes lists, of each entry of the
+        seed table, alters a score of the written seed_table scene. Only the
+        hypotheses whose hit takes its reciprocal from that entry are run."""
+        image, config, hyps, scores, _ = hexio.read_scene(os.path.join(CASES, "seed_table"))
+        by_entry = {}
+        for n, hyp in enumerate(hyps):
+            fields = fixed.hyp_fields(hyp)
+            beam, _ = fixed.beam_fields(image.beam[0])
+            d = fixed.rotate(fields["cos"], fields["sin"], beam)
+            ray = fixed.cast(image, config, fields["origin"], d, trace=True)
+            hits = [test for entry in ray.log for test in entry["tests"] if test["valid"]]
+            self.assertEqual(len(hits), 1, n)
+            lead = hits[0]["det"].bit_length() - 1
+            by_entry.setdefault((hits[0]["det"] >> (lead - 17) >> 10) & 127, []).append(n)
+        self.assertEqual(sorted(by_entry), list(range(128)))
+        for index, mine in sorted(by_entry.items()):
+            for value in scenes.seed_changes(index):
+                with scenes.seed_entry(index, value):
+                    changed = [fixed.run_hypothesis(image, config, hyps[n]).word() for n in mine]
+                self.assertNotEqual(changed, [scores[n] for n in mine], (index, value))
 
 
 if __name__ == "__main__":

@@ -1246,7 +1246,7 @@ module rayl_tb;
     string names [$];
     int s;
     names = '{"single_beam", "overflow", "saturation", "extremes", "extremes_scale0", "extremes_scale7",
-              "edges", "leaf_chain"};
+              "edges", "leaf_chain", "seed_table"};
     foreach (names[i]) begin
       s = scene(names[i]);
       run_scene(s);
